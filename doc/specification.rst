@@ -1,0 +1,420 @@
+Sandfly-CCE specification
+=========================
+
+Sandfly-CCE is a delay-based window congestion-control engine for the eight
+800 Gb/s scale-up Ethernet ports of an AI accelerator. For every connection it
+keeps a congestion window, updates that window from the send and
+acknowledgment events that its port reports, measures each round trip from a
+timestamp ring, and grants transmit permission in round-robin order to
+connections that have packets waiting and room in their window.
+
+The engine is built in ASAP7 at 800 MHz as two levels. The slice
+``cce_slice`` serves one port and 256 connections and is hardened once and
+placed eight times (``u_slice0`` to ``u_slice7``). The top ``cce_top`` holds the
+slices, the APB register file, the time base and the per-port counters. Ports
+and registers are listed in the interface description
+(doc/interface.rst). This document gives the function, the arithmetic that the
+reference model computes bit for bit, the pipeline, the resets, the clocking
+and the floorplan.
+
+Requirements are the customer's requirements for Sandfly-CCE. The round-robin
+scan of per-connection counters under a credit check follows *Hardware
+implementation of multimedia driven HFC MAC protocol* (section on the
+upstream scheduler), and the halve-then-recover window law that the delay
+response refines follows *Traffic management for ATM local area networks*
+(section on rate-based congestion control).
+
+Normal operation
+----------------
+
+The transmit scheduler of a port tells its slice which connections have
+packets waiting (backlog events) and reports every packet that it sends
+(send events) and every acknowledgment that it receives (acknowledgment
+events). The slice answers with grants. Each grant names a connection and
+assigns the port-wide packet sequence that the scheduler must put in that
+packet. Sequences come from one 23-bit counter in the slice, one per grant,
+so every sequence that the slice sees in an acknowledgment can be traced back
+to exactly one grant.
+
+A send writes the current time and the connection into the timestamp ring
+at the slot of its sequence. An acknowledgment reads that slot back. When the
+slot still belongs to the acknowledged packet, the difference between the
+current time and the stamp is a round-trip sample. Below the connection's
+target delay the window grows, above it the window is cut in proportion to the
+excess delay, at most once per round trip. The grant picker keeps, for every
+connection, how many more packets the window allows, and grants connections
+that are open, backlogged and have room, in round-robin order.
+
+Each slice retires one event every cycle, back-to-back events on one
+connection included, which is 800 M events/s: the sends and acknowledgments
+of an 800 Gb/s port at 256-byte packets (390.6 M each) with room left for
+backlog and idle events.
+
+Formats
+-------
+
+Event
+~~~~~
+
+An event is 64 bits on ``ev_data``.
+
+========  ============  =====================================================
+Bits      Field         Meaning
+========  ============  =====================================================
+63:62     kind          0 send, 1 acknowledgment, 2 backlog, 3 idle
+61:53     connection    0 to ``CONNECTIONS`` - 1
+52:30     sequence      send and acknowledgment: the packet's sequence
+29:22     count         acknowledgment: packets acknowledged; idle: grants
+                        returned unused; zero otherwise
+21        backlog valid send and acknowledgment only: bit 20 is a backlog
+                        update for the event's connection
+20        backlog       the new backlog state when bit 21 is set
+19:0      reserved      must be zero
+========  ============  =====================================================
+
+A backlog event marks the connection as having packets waiting. An idle
+event marks it as having none, and returns ``count`` grants that the
+scheduler accepted but could not use. The backlog update carried in bits 21
+and 20 of a send or an acknowledgment has the same effect on the backlog bit
+as a separate event, so that a scheduler at line rate need not spend event
+slots on backlog changes.
+
+An event is dropped, and counted in the drop counter, when any reserved bit is
+set, when bits 21 or 20 are set on a backlog or idle event, when its
+connection is ``CONNECTIONS`` or above, when the connection is free, or when
+its state word has an uncorrectable error. A dropped event changes no state
+and no picker field, and a dropped send writes no ring entry.
+
+Grant
+~~~~~
+
+A grant is 32 bits on ``gr_data``: the connection in bits 31:23 and the
+sequence in bits 22:0. After reset the first grant carries sequence 0, and
+every grant carries the next value, modulo 2^23.
+
+Ring entry
+~~~~~~~~~~
+
+A ring entry is 32 bits: the connection in bits 31:23 and the stamp, the
+time base when the send was in stage D, in bits 22:0. The ring holds 512
+entries, two to a 64-bit word of the two ring SRAMs. Entry ``slot`` lies in
+ring SRAM ``slot[8]``, word ``slot[7:1]``, bits 31:0 for ``slot[0]`` = 0 and
+bits 63:32 otherwise. After reset every entry holds connection 511 and
+stamp 0.
+
+Each port has a sample stride of 2^k packets (k = 0 to 3, set by the port
+control command, 0 after reset). A send of sequence ``s`` writes its entry
+only when the low k bits of ``s`` are zero, at slot ``(s >> k) mod 512``. The
+ring therefore covers 512 x 2^k sequences. An acknowledgment of sequence
+``s`` gives a delay sample when all of the following hold:
+
+* the low k bits of ``s`` are zero,
+* the entry at slot ``(s >> k) mod 512`` holds the acknowledgment's connection,
+* ``(next - 1 - s) mod 2^23`` is below 512 x 2^k, where ``next`` is the
+  slice's sequence counter (the sequence of the next grant) while the
+  acknowledgment is in stage D.
+
+The last condition says that ``s`` is among the last 512 x 2^k sequences
+granted. Because a slot is only rewritten by the send of a sequence 512 x 2^k
+later, which can only be sent after it is granted, a sample is never taken
+from an entry that another packet overwrote. The sample is the round trip
+``rtt = (now - stamp) mod 2^23``, where ``now`` is the time base while the
+acknowledgment is in stage D. Round trips up to 2^23 cycles (10.5 ms) are
+measured exactly. With stride 1 a port covers 512 outstanding packets, which
+is a round trip of 1.31 us at line rate. A port that keeps more packets
+outstanding must raise its stride, or it gets no samples at all, which shows
+as a rising count of acknowledgments without a sample. With stride 2^k only
+one sequence in 2^k is sampled and the window grows 2^k times more slowly,
+so such a port should use profiles with a step 2^k times larger. Change the
+stride only while the port has no packets outstanding, because entries
+written under the old stride are read at other slots under the new one.
+
+Connection state
+~~~~~~~~~~~~~~~~
+
+Each connection has a 128-bit state word: 120 bits of state and 8 check bits.
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+1:0        state           0 free, 1 open, 2 closing (3 is never written)
+5:2        profile         congestion profile, 0 to 15
+33:6       window          unsigned, 12 integer and 16 fraction bits
+45:34      in flight       packets sent and not acknowledged, 0 to 4095
+68:46      last send       sequence of the last send
+91:69      last ack        sequence of the last acknowledgment
+114:92     last cut        time base at the last cut
+115        cut pending     a cut was made and its round trip has not passed
+119:116    reserved        zero
+=========  ==============  ================================================
+
+The check bits form a (128,120) SEC-DED code: a Hamming code over positions
+1 to 127 with an overall parity bit. Data bit ``i`` (0 to 119) sits at the
+``i``-th position, counting from 1, that is not a power of two (3, 5, 6, 7,
+9, ...). Check bit ``j`` (0 to 6) sits at position 2^j and makes the XOR of
+all positions whose index has bit ``j`` set equal to zero. The overall parity
+bit makes the XOR of all 128 bits zero. The stored word holds data bits in
+bits 119:0, the seven Hamming check bits in bits 126:120 and the overall
+parity in bit 127. Bits 63:0 are stored in the bank's first SRAM and bits
+127:64 in its second.
+
+On a read the syndrome is the XOR of the positions of all set bits among
+positions 1 to 127, and the parity is the XOR of all 128 bits. A zero
+syndrome with even parity is a clean word. An odd parity is a single error,
+at the syndrome's position (or in the parity bit itself when the syndrome is
+zero), and is corrected. A non-zero syndrome with even parity is an
+uncorrectable error.
+
+Profile
+~~~~~~~
+
+A profile is 104 bits.
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+22:0       target      target delay in ``clk`` cycles
+30:23      step        additive step, in 1/16 packet
+38:31      gain        cut gain, in 1/256
+46:39      max cut     largest cut fraction, in 1/256
+74:47      floor       smallest window, 12.16 packets
+102:75     ceiling     largest window, 12.16 packets
+103        reserved    zero
+=========  ==========  ==================================================
+
+A profile is valid when 1.0 <= floor <= ceiling <= 4095.0 (0x10000 <= floor,
+ceiling <= 0xFFF0000). The top refuses to commit an invalid profile, so the
+rounded-up window always fits the 12-bit in-flight count and no window can
+fall below one packet. Every profile is zero, and so invalid, after reset.
+
+Window arithmetic
+-----------------
+
+All quantities are unsigned integers. ``lead(x)`` is the position of the most
+significant one bit of ``x``. The reciprocal table has 64 entries,
+``R(m) = floor(2^22 / (64 + m) + 1/2)`` for ``m`` = 0 to 63, so ``R(0)`` is
+65536 and ``R(63)`` is 33026.
+
+Increase
+~~~~~~~~
+
+For a window ``W`` (12.16) and an acknowledgment count ``c``:
+
+* ``L = max(lead(W), 16)``
+* ``m = (W >> (L - 6)) mod 64``, or 0 when ``W`` is below 2^16
+* ``sc = step x c``
+* ``inc = (sc x R(m)) >> (L - 12)``
+
+``inc`` is step x count / window in 12.16 packets, with the window's
+reciprocal taken from its top seven bits.
+
+Cut
+~~~
+
+For a round trip ``rtt`` above the target:
+
+* ``excess = rtt - target``
+* ``L2 = lead(rtt)``
+* ``m2 = (rtt >> (L2 - 6)) mod 64`` when ``L2`` >= 6, else ``(rtt << (6 - L2)) mod 64``
+* ``gr = gain x R(m2)``
+* ``e = (excess << 10) >> L2``
+* ``f = min((e x gr) >> 18, max_cut << 8)``
+* ``cut = (W x f) >> 16``
+
+``f`` is the cut fraction gain x excess / rtt in 1/65536, limited to the
+profile's maximum cut.
+
+Update rule
+~~~~~~~~~~~
+
+``inc`` and ``cut`` are computed from the window and profile as read from the
+state memory in stage D. The rule below is applied in stage M to the current
+state of the connection, which is the result of the previous event on that
+connection when that event is still in the pipeline (forwarding). An event
+that closely follows another on the same connection therefore uses the older
+window's reciprocal and the older window in ``cut``, while everything else
+uses the current state. Configuration commands drain the pipeline around
+themselves (see below), so an event never mixes the profile of one setup with
+the state of another.
+
+For a send: in flight becomes ``min(in flight + 1, 4095)`` and last send
+becomes the sequence.
+
+For an acknowledgment with count ``c``: in flight becomes
+``max(in flight - c, 0)`` and last ack becomes the sequence. Then, when the
+acknowledgment gives a sample:
+
+* ``elapsed = (now - last cut) mod 2^23`` and ``due = elapsed >= rtt``.
+* When ``rtt > target`` and (cut pending is clear or ``due``): the window
+  becomes ``clamp(W > cut ? W - cut : 0)``, cut pending is set and last cut
+  becomes ``now``. This is a cut, and is counted.
+* When ``rtt <= target``: the window becomes
+  ``clamp(min(W + inc, 2^28 - 1))``.
+* Otherwise the window is unchanged.
+
+``clamp(x)`` is ``min(max(x, floor), ceiling)`` with the profile's floor and
+ceiling. After the acknowledgment, cut pending is set if the acknowledgment
+cut, and is otherwise kept only when it was set, ``due`` is false (or there
+was no sample) and in flight is not zero. So the first sampled acknowledgment
+one round trip after a cut, or the in-flight count reaching zero, clears it,
+and the comparison of ``elapsed`` never spans more than one round trip.
+
+Backlog and idle events change no state word field.
+
+Grant picker
+------------
+
+Each connection has in flip-flops an open bit, a backlog bit, a 6-bit pending
+count of grants not yet reported as sent, and a 6-bit headroom. Stage W of
+every event that is not dropped writes the open bit (state open), and the
+headroom, which is ``ceil(window) - in flight`` limited to 0 to 63, where
+``ceil(window)`` is the window rounded up to whole packets. The backlog bit is
+set by a backlog event and by a send or acknowledgment that carries a backlog
+update of 1, and cleared by an idle event or an update of 0. The pending count
+is lowered by one for a send and by ``count`` for an idle event, never below
+zero.
+
+A connection is eligible when it is open and backlogged and its pending count
+is below its headroom. The picker works in two stages. In the first, each of
+16 groups of 16 connections registers two eligibility bits for each
+connection: ``pending < headroom`` and ``pending + 1 < headroom`` (both with
+open and backlog). In the second, the picker uses the second bit for the
+connection that it granted in the previous cycle, and the first bit for all
+others, and grants the first eligible connection at or after the round-robin
+pointer, provided the two-entry output queue held fewer than two grants at
+the start of the cycle. The grant raises that connection's pending count by
+one at the end of the cycle, takes the sequence counter's value, advances the
+counter, and moves the pointer to the next connection. A single connection
+with room can thus be granted every cycle, and its pending count never
+passes its headroom by more than the cuts and acknowledgments that the first
+stage has not yet seen.
+
+``gr_ready`` pops the output queue directly. With ``gr_ready`` held high, the
+queue holds one grant and the picker grants every cycle.
+
+From an acknowledgment accepted on ``ev_`` in cycle 0 with ``k`` events
+queued ahead of it, the picker fields change at the end of cycle 8 + ``k`` and
+a grant that depends on them leaves on ``gr_`` in cycle 11 + ``k``. The queue
+ahead of an acknowledgment never holds more than one event (see
+Configuration), so the bound of 12 cycles holds.
+
+Pending and headroom are six bits, so one connection can have 63 grants
+outstanding between the picker and its send events. At line rate (0.488
+grants a cycle) this covers a scheduler that reports a send up to 118 cycles
+(147 ns) after the grant, less the slice's own 11 cycles.
+
+Connections and configuration
+------------------------------
+
+A connection is free after reset. Setup makes it open with a profile and an
+initial window, in-flight count, sequences, last cut and cut pending all zero,
+and clears its picker fields (open set, headroom from the window). Setup is
+refused unless the connection is free, or closing with nothing in flight and
+no pending grants. Teardown moves an open connection to closing: it is never
+eligible again, its sends and acknowledgments are still counted, and it can be
+set up again once its in-flight and pending counts are zero. Teardown of a
+free connection is refused. Release writes the connection free and clears all
+its picker fields, whatever its state. It is meant for a connection whose
+counts can no longer reach zero, such as one closed by an uncorrectable error
+or whose peer has failed. Software must first make sure that the scheduler
+reports no more events for that connection, because events for a free
+connection are dropped. Query returns the state word and picker fields.
+Inject rewrites the stored word with one or two bits inverted (see
+interface.rst), for testing the error path.
+
+A configuration command reaches the slice on the ``cfg_`` bus. The slice
+holds ``ev_ready`` low from the cycle after it receives the command. The
+command enters stage D once the queue and the pipeline are empty, and no event
+enters stage D in the seven cycles after it, so that the command reads the
+latest state and every later event reads the command's write. ``ev_ready``
+rises again when the command leaves stage W. Events accepted before
+``ev_ready`` fell are handled before the command, and events accepted after it
+rose are handled after it. A command therefore costs about 20 event slots.
+Profile writes and port control do not enter the pipeline: they take effect
+in the cycle after the slice receives them, and the order between them and
+events in the pipeline is free. Each event is computed with one whole
+profile, old or new.
+
+An uncorrectable error in a state word read by an event or a command (other
+than release) drops the event or command, writes the connection as closing
+with every other field zero, clears its open bit, and is counted. A single
+error is corrected, counted, and written back by the event's own write,
+because every event and command writes its connection's state word in stage W.
+
+Pipeline
+--------
+
+========  ======================================================================
+Stage     Work
+========  ======================================================================
+Q         16-entry event queue in flip-flops, rows clock-gated by their write
+D         head decoded and checked, time and sequence counter sampled, ring
+          written for a send, SRAM read addresses driven
+R         state word (bank pair) and ring word registered at the SRAM outputs
+E         bank select, SEC-DED check and correction, round trip, sample check
+P1        profile read, comparison with target, reciprocal lookups, step x
+          count, gain x reciprocal, normalised excess
+P2        increase, cut fraction
+P3        cut amount; forwarding base preselected from the history of the last
+          merged states
+M         base select (previous result or preselected), update rule, clamp
+W         SEC-DED encode, state write data registered, picker fields written
+========  ======================================================================
+
+An event accepted on ``ev_`` in cycle t is at the queue's head, in stage D,
+in cycle t + 1, or in the first cycle after that in which the event ahead of it
+has left stage D and no command holds stage D. It passes one stage a cycle
+from there. The time base that the slice sees advances by one every cycle, so
+a round trip is the number of cycles between the send's stage D and the
+acknowledgment's, and the same holds for the time since a cut.
+
+A state read in D misses the writes of the seven events ahead of it. The
+previous cycle's result and the history cover all of them, including a read
+and a write of one address in one cycle, where the SRAM returns the old word.
+
+After the slice leaves reset it writes every state word (free, correct check
+bits) and every ring entry in 128 cycles, then raises ``ev_ready`` and
+``cfg_ready``.
+
+Resets
+------
+
+``rst_n`` resets the whole core domain: the slices, the register file, the
+profiles, the counters and the time base. ``apb_rst_n`` resets the APB slave
+and its half of the clock-domain crossing. Both are asserted asynchronously
+and released through two-flop synchronizers in their own domains. The top
+sends the synchronized core reset to every slice through one register, and
+each slice registers it again before using it.
+
+``rst_n`` must be held low for at least 40 ns (4 ``apb_clk`` cycles, 32
+``clk`` cycles), so that the APB side sees it. ``apb_rst_n`` must be held low
+for at least 40 ns (4 ``apb_clk`` cycles). Both clocks must run during a
+reset.
+
+While the core domain is in reset, no slice accepts an event or a command and
+no slice offers a grant: ``ev_ready``, ``gr_valid`` and ``cfg_ready`` are
+forced low by the slice's own reset register. An APB access that needs the
+core domain while ``rst_n`` is asserted (as seen through the APB side's
+synchronizer) completes with ``apb_slverr`` and has no effect. An APB reset
+during an access abandons it. Whether the core side had already performed
+the access's write is then free. After either reset the crossing starts idle,
+and the first access after the reset ends completes normally.
+
+Clocking
+--------
+
+``clk`` runs at 800 MHz and ``apb_clk`` at 100 MHz, asynchronous to each
+other. In scan shift both run at 100 MHz with ``scan_en`` high. The clock
+budget, at the slow corner, is 300 ps from the top's clock pin to each slice
+clock pin and 250 ps from the slice clock pin to every flip-flop and SRAM
+clock pin, which is 550 ps of insertion delay against the limit of 600 ps,
+and 80 ps of skew across the hierarchy against the limit of 100 ps.
+
+Sizes
+-----
+
+At ``CONNECTIONS`` = 256 a slice has 256 x 14 picker flip-flops, 16 x 104
+profile flip-flops, a 16 x 64 event queue and about 1,000 pipeline flip-flops,
+about 6,500 flip-flops in all, and six ``fakeregfile_128x64`` SRAMs: four for
+the state (two banks of two) and two for the ring. State SRAMs scale with
+``CONNECTIONS`` (two per 128 connections), the ring does not.

@@ -1,0 +1,23 @@
+// ASAP7 clock gate behavioural model for the project's own simulations
+
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
