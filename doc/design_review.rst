@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second reading of the
+plan found six more cases (S1 to S6). Every finding that held is below, with
+the fix that the specification now carries and the test or run that covers
+it. Runs are the testbench's plusargs runs (doc/verification.rst); layout runs
+are recorded in runs/.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A lone connection with window 100 had one grant outstanding at a time:
+       the next grant left 11 cycles after the last, 72.7 M grants/s, and
+       connections under window were skipped.
+     - Per-connection pending count and headroom in flip-flops, eligible
+       while pending is below headroom.
+     - ``test=review``: one connection alone granted every cycle with
+       ``gr_ready`` high, pending never past headroom.
+   * - R2
+     - Connections with nothing queued were granted, blocking the port or
+       losing the grant.
+     - Backlog and idle events; idle returns unused grants.
+     - ``test=review``: grants only to backlogged connections, pending back
+       to zero after idle events.
+   * - R3
+     - With two tag bits the slot of s + 2048 matched s, and a 6 us round trip
+       read as 0.76 us.
+     - Ring entry holds the connection and a 23-bit stamp; a sample only when
+       the sequence is among the last 512 x 2^k granted.
+     - ``test=review``: more than 512 packets outstanding, no sample from an
+       overwritten entry, counted.
+   * - R4
+     - A 20-bit last-cut time refused needed cuts for up to 655 us after a
+       quiet spell.
+     - Cut-pending bit, cleared one round trip after the cut or at zero in
+       flight; 23-bit times.
+     - ``test=review``: cut, quiet interval past half the time base's range
+       (time base loaded), then the first above-target sample cuts.
+   * - R5
+     - With 8 fraction bits the increase truncated to zero above 256 packets.
+     - 16 fraction bits, 28-bit window.
+     - ``test=review``: a window of 1,000 packets grows by the model's amount.
+   * - R6
+     - Two or three multiplies in series in one stage, 1.4 to 2.0 ns against
+       about 1.08 ns.
+     - Stage P3; one multiply per stage in series.
+     - Placed timing of the slice at the slow corner (runs/).
+   * - R7
+     - A registered ``gr_ready`` let a grant be taken twice.
+     - ``gr_ready`` pops the output queue directly; ``scan_en`` unregistered.
+     - ``test=review``: ``gr_ready`` toggling every cycle, every sequence
+       granted exactly once.
+   * - R8
+     - Configuration slots kept the queue from draining and pushed an
+       acknowledgment to 13 cycles.
+     - A command holds ``ev_ready`` low, drains the queue and the pipeline,
+       and is followed by seven empty slots; the queue ahead of an
+       acknowledgment never exceeds one entry.
+     - ``test=config``: 12-cycle assertion with commands during full-rate
+       traffic; setup followed at once by an event on that connection.
+   * - R9
+     - Ports accepted transfers while the slice's pipelined reset was active.
+     - Every handshake output is gated by the slice's reset registers.
+     - ``test=resets``: each reset alone in mid-traffic, no handshake while
+       in reset, an access in the first cycle after.
+   * - R10
+     - Acknowledgments after a re-setup drove the in-flight count to 4,086.
+     - Teardown moves to closing; setup refused until in flight and pending
+       are zero.
+     - ``test=review``: teardown with packets in flight, setup refused, then
+       accepted.
+   * - R11
+     - A floor of 0.5 packet starved the connection; a sum near the ceiling
+       wrapped.
+     - Headroom from the window rounded up; profiles with a floor below 1.0
+       refused; the sum saturates before the clamp.
+     - ``test=review``: extremes of floor and ceiling against the model.
+   * - R12
+     - Concentrated SRAM current put the top's drop near 3%, and the M6 run
+       from the top's vias to a column was counted at neither level.
+     - 0.6% slice, 1.9% top; M8 and M9 densest over the SRAM columns; the
+       slice's drop measured from the top's via sites.
+     - Not yet run: sign-off IR drop at both levels.
+   * - R13
+     - A path with an SLVT drive-1 flop and two AOI22 cells loses 52 to 71 ps
+       after the kit update.
+     - The frozen design closes with 50 ps of setup margin; the ECO is dry-run
+       before freeze.
+     - Not yet run: the ECO dry run.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - The picker's first stage used a pointer one grant out of date.
+     - Stage 1 registers eligibility; stage 2 picks with the current pointer.
+     - ``test=review``: round-robin order with several connections in one
+       group.
+   * - R15
+     - A profile written in pieces was briefly used with a new floor above an
+       old ceiling.
+     - Staging registers and a whole-profile broadcast.
+     - ``test=config``: profile rewrite during traffic.
+   * - R16
+     - Round trips over 1.31 ms aliased with 20-bit stamps.
+     - 23-bit stamps, 10.5 ms.
+     - ``test=review``: a long round trip on a quiet port.
+   * - R17
+     - Floorplan numbers missed 54% and were fixed for 256 connections.
+     - Core derived from the first synthesis and from ``CONNECTIONS``.
+     - The floorplan check after placement (runs/).
+   * - R18
+     - The SRAM has one typical view and a 50 ps hold; 96 SRAM clock pins.
+     - Hold buffers and clock pins budgeted; SRAM figures marked as
+       estimates.
+     - Not yet run: hold at the fast corner after routing.
+   * - R19
+     - A fixed 600 ps external clock broke output hold at the fast corner.
+     - The port engines' virtual clock takes their tree delay at each corner.
+     - Not yet run: the flat-timing port check at both corners.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - 256 connections with a window of 4 keep 1,024 packets outstanding; every
+       acknowledgment is older than the last 512 grants, so no sample is ever
+       taken and no window is cut.
+     - A per-port sample stride of 2^k (k up to 3): only sequences with k zero
+       low bits are stamped, and the ring covers 512 x 2^k outstanding
+       packets. Acknowledgments without a sample are counted, so software can
+       see that the stride is too small.
+     - ``test=cases``: 1,024 outstanding, no samples at stride 1, samples and
+       cuts at stride 2.
+   * - S2
+     - A connection granted in cycle t is still eligible in the stage-1 vector
+       of t, is granted again in t + 1, and its 4-bit pending count wraps.
+     - Stage 1 registers a second bit, pending + 1 below headroom, used for
+       the connection granted in the previous cycle.
+     - ``test=cases``: one connection with headroom 1 gets one grant; pending
+       never wraps.
+   * - S3
+     - Backlog and idle events take slots that line-rate sends and
+       acknowledgments need (781 M of 800 M slots).
+     - Sends and acknowledgments carry a backlog update in bits 21 and 20.
+     - ``test=cases``: updates in sends and acknowledgments switch eligibility.
+   * - S4
+     - A connection closed by an uncorrectable error, or whose peer failed,
+       never reaches zero in flight and pending, and setup is refused forever.
+     - Release command: writes the connection free and clears its picker
+       fields.
+     - ``test=cases``: release of a connection closed by an error with a grant
+       pending.
+   * - S5
+     - A 4-bit pending count holds one connection to 15 / (11 + L) grants a
+       cycle, below line rate for a scheduler latency L over 19 cycles.
+     - 6-bit pending and headroom: line rate up to 118 cycles from grant to
+       send report.
+     - ``test=cases``: sends reported 40 cycles after the grant, one
+       connection at line rate.
+   * - S6
+     - A ceiling of 4095.99998 packets lets the 12-bit in-flight count wrap
+       from 4,095 to 0.
+     - Ceilings and initial windows above 4095.0 refused.
+     - ``test=cases``: such a profile and such a setup refused.
