@@ -276,18 +276,17 @@ zero.
 
 A connection is eligible when it is open and backlogged and its pending count
 is below its headroom. The picker works in two stages. In the first, each of
-16 groups of 16 connections registers two eligibility bits for each
-connection: ``pending < headroom`` and ``pending + 1 < headroom`` (both with
-open and backlog). In the second, the picker uses the second bit for the
-connection that it granted in the previous cycle, and the first bit for all
-others, and grants the first eligible connection at or after the round-robin
-pointer, provided the two-entry output queue held fewer than two grants at
-the start of the cycle. The grant raises that connection's pending count by
-one at the end of the cycle, takes the sequence counter's value, advances the
-counter, and moves the pointer to the next connection. A single connection
-with room can thus be granted every cycle, and its pending count never
-passes its headroom by more than the cuts and acknowledgments that the first
-stage has not yet seen.
+16 groups of 16 connections registers an eligibility bit for each connection:
+``pending + 1 < headroom`` for the connection that the second stage grants in
+the same cycle, whose pending count does not yet show that grant, and
+``pending < headroom`` for all others (both with open and backlog). In the
+second, the picker grants the first eligible connection after the last one
+granted, in round-robin order, provided the two-entry output queue held fewer
+than two grants at the start of the cycle. The grant raises that connection's
+pending count by one at the end of the cycle, takes the sequence counter's
+value and advances the counter. A single connection with room can thus be
+granted every cycle, and a grant never takes a connection's pending count past
+its headroom as the first stage saw it.
 
 ``gr_ready`` pops the output queue directly. With ``gr_ready`` held high, the
 queue holds one grant and the picker grants every cycle.
@@ -339,7 +338,15 @@ An uncorrectable error in a state word read by an event or a command (other
 than release) drops the event or command, writes the connection as closing
 with every other field zero, clears its open bit, and is counted. A single
 error is corrected, counted, and written back by the event's own write,
-because every event and command writes its connection's state word in stage W.
+because every event and command writes its connection's state word in stage W
+(a dropped event on a free connection writes the word back unchanged). When
+an older event on the same connection is still in the pipeline, the word that
+an event reads is stale and is replaced by the forwarded state, so its errors
+are neither counted nor acted on: the older event has already met them.
+Release of a word with an uncorrectable error is done and not counted, a
+query reports the picker fields as they stand at its stage M, teardown of a
+closing connection is done, and inject with both bit numbers equal inverts
+that one bit.
 
 Pipeline
 --------
@@ -368,7 +375,10 @@ from there. The time base that the slice sees advances by one every cycle, so
 a round trip is the number of cycles between the send's stage D and the
 acknowledgment's, and the same holds for the time since a cut.
 
-A state read in D misses the writes of the seven events ahead of it. The
+The ring entry of a send is written once the send is known not to be dropped
+(stage P1), and an acknowledgment within three slots of its send takes the
+entry from the send's stage registers, so the ring behaves as if written in
+stage D. A state read in D misses the writes of the seven events ahead of it. The
 previous cycle's result and the history cover all of them, including a read
 and a write of one address in one cycle, where the SRAM returns the old word.
 
@@ -413,8 +423,10 @@ and 80 ps of skew across the hierarchy against the limit of 100 ps.
 Sizes
 -----
 
-At ``CONNECTIONS`` = 256 a slice has 256 x 14 picker flip-flops, 16 x 104
-profile flip-flops, a 16 x 64 event queue and about 1,000 pipeline flip-flops,
-about 6,500 flip-flops in all, and six ``fakeregfile_128x64`` SRAMs: four for
-the state (two banks of two) and two for the ring. State SRAMs scale with
+At ``CONNECTIONS`` = 256 a slice has 256 x 14 picker flip-flops and 256
+registered eligibility bits, 16 x 103 profile flip-flops, a 16 x 64 event queue
+and about 2,400 pipeline flip-flops (the forwarding history and the read word
+carried to stage M are most of them), about 9,100 flip-flops in all, and six
+``fakeregfile_128x64`` SRAMs: four for the state (two banks of two) and two
+for the ring. State SRAMs scale with
 ``CONNECTIONS`` (two per 128 connections), the ring does not.
