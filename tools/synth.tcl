@@ -1,0 +1,37 @@
+# Slice synthesis
+
+set top $env(DESIGN_TOP)
+set out $env(SYNTH_DIR)
+file mkdir $out
+set_thread_count $env(THREADS)
+
+# Read the slow corner in three flavours, the SRAM last
+read_liberty {*}$env(LIBERTY)
+
+# Bar cells that scan insertion cannot swap, and thin cells that crowd the routing
+# DFFHQx4 has no scan twin, falling-edge flops and latches have no use here, and
+# scan flops come only from the swap after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFH* SDFL*}
+
+# Keep every register of the RTL under its own name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top $top -parameter CONNECTIONS=$env(CONNECTIONS) {*}$env(DESIGN_RTL)
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# Keep the instantiated clock gates, enabled or not
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Synthesize
+synthesize -stages $out/stages
+
+# Write the netlist and reports
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 20 > $out/paths.rpt
