@@ -1,4 +1,4 @@
-# cce_slice: sign-off configuration of the hardened slice
+# Slice sign-off configuration
 include = "signoff/cce_slice.limits.toml"
 design = "designs/cce_slice.json"
 
@@ -9,6 +9,40 @@ sdc = ["constraints/cce_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cce_slice_shift.sdc"]
+
+# The slice's port budgets follow from the top's. The event and grant budgets lose
+# 100 ps to the top's buffer and wire, and the buses between the levels get half a
+# period each way.
+[[timing.port]]
+name = ["ev_valid", "ev_data*", "gr_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+against = "mean"
+
+[[timing.port]]
+name = ["ev_ready", "gr_valid", "gr_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+against = "mean"
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "time_now*", "rsp_*", "stat_events*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [files]
 synth = "build/cce_slice/synth/cce_slice.v"

@@ -1,0 +1,115 @@
+# Sandfly-CCE build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-slice
+
+include tools/flow.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+# Slow corner in three flavours, RVT first for its units, SRAM last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach flavour,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeregfile_128x64.lib
+export LIBERTY := $(strip $(SLOW_LIBS))
+
+# Run a stage unless the sum of its inputs equals the one kept beside its output.
+# A stage's inputs include the previous stage's output, so a change runs on down the
+# flow only as far as the outputs change. File dates play no part.
+# $(call stage,OUTPUT,INPUT FILES,COMMAND,LOG)
+define stage
+	@mkdir -p $(dir $(1)) $(dir $(4))
+	@sum=$$( (sha256sum $(2); echo '$(3)') | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).inputs 2>/dev/null)" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).inputs; \
+	  echo "Making $(1), log in $(4)"; \
+	  ( $(3) ) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
+	  [ -f $(1) ] || { echo "$(1) was not written"; exit 1; }; \
+	  echo "$$sum" > $(1).inputs; \
+	fi
+endef
+
+# Slice
+SLICE := cce_slice
+SLICE_BUILD ?= build/$(SLICE)
+SLICE_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_FUNC_SDC := constraints/$(SLICE)_func.sdc
+SLICE_SHIFT_SDC := constraints/$(SLICE)_shift.sdc
+SLICE_CONFIG := flow/$(SLICE).cfg.tcl
+SLICE_NETLIST := $(SLICE_BUILD)/synth/$(SLICE).v
+CONNECTIONS ?= 256
+
+SLICE_SYNTH_ENV := DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_BUILD)/synth SYNTH_SDC=$(SLICE_FUNC_SDC) \
+  DESIGN_RTL="$(SLICE_RTL)" CONNECTIONS=$(CONNECTIONS)
+SLICE_PNR_ENV := FLOW_CONFIG=$(SLICE_CONFIG) BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) \
+  CONNECTIONS=$(CONNECTIONS)
+
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice global-place-slice stitch-slice place-slice \
+  check-slice test-check-slice early-slice equiv-slice equiv-placed-slice clean-slice
+
+# $(call slice_stage,OUTPUT,INPUT,SCRIPT)
+slice_stage = $(call stage,$(SLICE_BUILD)/$(1),$(2) $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS),$(SLICE_PNR_ENV) $(PNR) flow/$(3).tcl,$(SLICE_BUILD)/logs/$(3).log)
+
+synth-slice:
+	$(call stage,$(SLICE_NETLIST),$(SLICE_RTL) $(SLICE_FUNC_SDC) $(SYNTH_FILES) $(SLOW_LIBS),$(SLICE_SYNTH_ENV) $(SYNTH),$(SLICE_BUILD)/logs/synth.log)
+	@grep -h "^cells\|^area\|^worst" $(SLICE_BUILD)/synth/results.rpt || true
+
+floorplan-slice: synth-slice
+	$(call slice_stage,floorplan.odb,$(SLICE_NETLIST),floorplan)
+
+pdn-slice: floorplan-slice
+	$(call slice_stage,pdn.odb,$(SLICE_BUILD)/floorplan.odb,pdn)
+
+scan-slice: pdn-slice
+	$(call slice_stage,scan.odb,$(SLICE_BUILD)/pdn.odb,scan_insert)
+
+global-place-slice: scan-slice
+	$(call slice_stage,place.odb,$(SLICE_BUILD)/scan.odb,place)
+
+stitch-slice: global-place-slice
+	$(call slice_stage,stitch.odb,$(SLICE_BUILD)/place.odb,scan_stitch)
+
+place-slice: stitch-slice
+	$(call slice_stage,placed.def,$(SLICE_BUILD)/stitch.odb,detail_place)
+	@cat $(SLICE_BUILD)/reports/placed_summary.rpt
+
+# Hold the placed slice to its floorplan and scan targets
+check-slice: place-slice
+	$(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/placed.def $(PNR) flow/check_floorplan.tcl
+
+# The check must fail on a layout with a pin moved off its edge
+test-check-slice:
+	@mkdir -p $(SLICE_BUILD)/tests
+	@gunzip -c tests/cases/cce_slice_pin_moved.def.gz > $(SLICE_BUILD)/tests/pin_moved.def
+	@if $(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/tests/pin_moved.def $(PNR) flow/check_floorplan.tcl \
+	    > $(SLICE_BUILD)/tests/pin_moved.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a moved pin"; exit 1; \
+	elif grep -q "FAIL pin ev_ready" $(SLICE_BUILD)/tests/pin_moved.log; then \
+	  echo "PASS: the floorplan check caught the moved pin"; \
+	else \
+	  tail -5 $(SLICE_BUILD)/tests/pin_moved.log; echo "FAIL: the floorplan check failed for another reason"; exit 1; \
+	fi
+
+# Constraints and taps of the placed slice
+early-slice: place-slice
+	signoff run -j $(THREADS) signoff/$(SLICE).toml --early $(SLICE_BUILD)/placed.def
+
+# Prove the synthesized slice equal to its RTL
+equiv-slice: synth-slice
+	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_NETLIST),$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_BUILD)/equivalence)
+
+# Prove the placed slice, scan included, equal to its RTL
+equiv-placed-slice: place-slice
+	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BUILD)/placed.v,$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_BUILD)/equivalence_placed)
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)

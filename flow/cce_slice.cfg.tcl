@@ -1,0 +1,64 @@
+# Slice layout settings
+
+# Design
+set design cce_slice
+set connections $::env(CONNECTIONS)
+set build $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set sdc_func constraints/cce_slice_func.sdc
+set_thread_count $::env(THREADS)
+
+# Kit at the slow corner
+set platform $::env(PLATFORM_DIR)
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeregfile_128x64.lef
+set libs $::env(LIBERTY)
+set rc_script $platform/setRC.tcl
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
+
+# Floorplan
+# The allowance is the area that taps, port buffers and repair add to the cells with
+# scan, 4.3% on the first placement (taps 0.8%, port buffers 0.4%, repair 3.1%).
+set utilization 0.54
+set layout_allowance 0.04
+set aspect 1.35
+set max_aspect 2.0
+set core_space 1.08
+set sram_master fakeregfile_128x64
+set state_sram_regexp {g_bank\[(\d+)\]}
+set ring_sram_regexp {ring.*g_sram\[(\d+)\]}
+set column_gap 1.08
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set port_edge_pins {ev_valid ev_data* ev_ready gr_valid gr_data* gr_ready scan_in* scan_out*}
+set channel_edge_pins {clk rst_n cfg_valid cfg_op* cfg_addr* cfg_data* cfg_ready rsp_valid rsp_data*
+                       time_now* stat_events* scan_en}
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+
+# Scan
+# The exclusions keep reset synchronizer flops and synchronizer first stages off the chains.
+set scan_chains 4
+set scan_flop_pattern {^DFFHQN(x[1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_flop_twin {SDFH\1_ASAP7_75t_\2}
+set scan_exclude {*u_reset_sync.* *.first_stage}
+set scan_band 2.16
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
+set signal_layers M2-M5
+set clock_layers M4-M5
