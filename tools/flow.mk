@@ -6,6 +6,10 @@ THREADS ?= 6
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_FILES = tools/synth.tcl tools/flow.mk
 
+# Synthesis of the top, with the slices as black boxes
+SYNTH_TOP = gatesyn tools/synth_top.tcl
+SYNTH_TOP_FILES = tools/synth_top.tcl tools/flow.mk
+
 # Layout, one stage a run
 PNR = laypnr -exit
 PNR_FILES = tools/flow.mk
@@ -18,12 +22,14 @@ EQUIV = eqcheck --config
 SIM = poppy sim
 
 # Prove a netlist equal to its RTL, with scan shift held off and the scan outputs left out
-# $(call equivalence,TOP,RTL FILES,NETLIST,STAGES FOLDER,PARAMETERS,WORK FOLDER)
+# Black boxes are compared at their pins. With a second clock the handshake rule is off,
+# so glitches and crossings are left to the crossing check.
+# $(call equivalence,TOP,RTL FILES,NETLIST,STAGES FOLDER,PARAMETERS,WORK FOLDER[,BLACK BOXES,CLOCKS])
 define equivalence
 	@rm -rf $(6) && mkdir -p $(6)/in
 	@echo "Writing the reference of $(1) without its scan outputs"
 	@$(REFERENCE) --threads $(THREADS) --top $(1) $(foreach lib,$(LIBERTY),--lib $(lib)) $(foreach parameter,$(5),-G $(parameter)) \
-	  --remove-port scan_out --findings $(6)/in/findings.txt -o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 || { tail -5 $(6)/reference.log; exit 1; }
+	  $(foreach box,$(7),--blackbox $(box)) --remove-port scan_out --findings $(6)/in/findings.txt -o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 || { tail -5 $(6)/reference.log; exit 1; }
 	@python3 tools/strip_ports.py $(3) $(6)/in/netlist.v scan_out
 	@cp -r $(4) $(6)/in/stages
 	@( echo "input_paths:"; \
@@ -35,7 +41,8 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(or $(8),clk),'$(clock)'))]"; \
+	  $(if $(word 2,$(or $(8),clk)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
