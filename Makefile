@@ -6,6 +6,9 @@ SHELL := bash
 
 include tools/flow.mk
 
+# The top level's stages
+-include flow/top.mk
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS
 
@@ -19,6 +22,12 @@ SLOW_LIBS := $(foreach flavour,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
   $(LIB_DIR)/fakeregfile_128x64.lib
 export LIBERTY := $(strip $(SLOW_LIBS))
+
+# Fast and typical corners, with the SRAM's only view in each
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+export FAST_LIBERTY := $(strip $(FAST_LIBS))
+export TYPICAL_LIBERTY := $(strip $(TYPICAL_LIBS))
 
 # Run a stage unless the sum of its inputs equals the one kept beside its output.
 # A stage's inputs include the previous stage's output, so a change runs on down the
@@ -54,6 +63,7 @@ SLICE_PNR_ENV := FLOW_CONFIG=$(SLICE_CONFIG) BUILD_DIR=$(SLICE_BUILD) NETLIST=$(
   CONNECTIONS=$(CONNECTIONS)
 
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice global-place-slice stitch-slice place-slice \
+  cts-slice route-slice final-slice views-slice picture-slice \
   check-slice test-check-slice early-slice equiv-slice equiv-placed-slice clean-slice
 
 # $(call slice_stage,OUTPUT,INPUT,SCRIPT)
@@ -81,6 +91,43 @@ stitch-slice: global-place-slice
 place-slice: stitch-slice
 	$(call slice_stage,placed.def,$(SLICE_BUILD)/stitch.odb,detail_place)
 	@cat $(SLICE_BUILD)/reports/placed_summary.rpt
+
+cts-slice: place-slice
+	$(call slice_stage,cts.odb,$(SLICE_BUILD)/placed.odb $(FAST_LIBS),cts)
+	@cat $(SLICE_BUILD)/reports/cts_summary.rpt
+
+route-slice: cts-slice
+	$(call slice_stage,routed.odb,$(SLICE_BUILD)/cts.odb $(FAST_LIBS),route)
+	@cat $(SLICE_BUILD)/reports/routed_summary.rpt
+
+# Stream the final DEF with the kit's cell layouts, the SRAM staying an empty abstract
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_GDS_MERGE := python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(SLICE_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(SLICE_BUILD) && \
+  GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(SLICE) -rd in_def=$(SLICE_BUILD)/final.def \
+    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+    -rd out_file=$(SLICE_BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+final-slice: route-slice
+	$(call slice_stage,final.def,$(SLICE_BUILD)/routed.odb $(FAST_LIBS),final)
+	$(call stage,$(SLICE_BUILD)/final.gds,$(SLICE_BUILD)/final.def $(KIT_LEFS) $(KIT_GDS),$(SLICE_GDS_MERGE),$(SLICE_BUILD)/logs/gds.log)
+	@cat $(SLICE_BUILD)/reports/final_summary.rpt
+
+# Write the top's views of the slice, one corner a session
+SLICE_VIEWS := $(SLICE_BUILD)/views
+views-slice: final-slice
+	$(call stage,$(SLICE_VIEWS)/$(SLICE)_slow.lib,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES) $(SLOW_LIBS),$(SLICE_PNR_ENV) CORNER=slow $(PNR) flow/views.tcl,$(SLICE_BUILD)/logs/views_slow.log)
+	$(call stage,$(SLICE_VIEWS)/$(SLICE)_fast.lib,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES) $(FAST_LIBS),$(SLICE_PNR_ENV) CORNER=fast $(PNR) flow/views.tcl,$(SLICE_BUILD)/logs/views_fast.log)
+	$(call stage,$(SLICE_VIEWS)/$(SLICE)_typical.lib,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES) $(TYPICAL_LIBS),$(SLICE_PNR_ENV) CORNER=typical $(PNR) flow/views.tcl,$(SLICE_BUILD)/logs/views_typical.log)
+	@ls $(SLICE_VIEWS)
+
+# Draw the routed slice for the README
+picture-slice: final-slice
+	$(call stage,$(SLICE_BUILD)/layout.png,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) flow/picture.tcl,$(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/final.def PICTURE=$(SLICE_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(SLICE_BUILD)/logs/picture.log)
+	cp $(SLICE_BUILD)/layout.png runs/$(SLICE)_layout.png
 
 # Hold the placed slice to its floorplan and scan targets
 check-slice: place-slice

@@ -62,3 +62,33 @@ set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M5
 set clock_layers M4-M5
+
+# Fast corner for hold
+set fast_libs $::env(FAST_LIBERTY)
+
+# Clock tree
+# LVT buffers keep the slow-corner insertion delay under its 250 ps budget, which RVT ones miss.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_ndr root_only
+set sram_clock_pins {rclk wclk}
+set sram_clock_window 30
+set setup_margin 60
+set hold_margin 15
+
+# Routing
+set routing_adjustment 0.25
+set congestion_iterations 100
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
+
+# Picture
+set picture_width 500
+
+# Hand-off views
+set views $build/views
+set corner_libs [dict create slow $libs fast $fast_libs typical $::env(TYPICAL_LIBERTY)]
+set view_remove_cells {TAPCELL* FILLER* DECAP*}

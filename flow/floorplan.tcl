@@ -103,12 +103,27 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# Find the horizontal pin layer's tracks and the height of an SRAM pin above the macro's origin
+# Each SRAM goes down to the nearest height that puts its pins on these tracks, because the
+# router finds no way into a macro pin that lies between tracks.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]] getGridPatternY 0] \
+  track_origin track_count track_step
+foreach mterm [[$db findMaster $sram_master] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set pin_height [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  break
+}
+
 foreach {column x orientation} [list $west $core_left MY $east [expr {$core_right - $sram_width}] R0] {
   set count [llength $column]
   set height [expr {$count * $sram_height + ($count - 1) * $column_gap}]
   set rows_below [expr {int(($core_height - $height) / 2 / $row_height)}]
   set y [expr {$core_bottom + $rows_below * $row_height + $height - $sram_height}]
   foreach inst $column {
+    set tracks [expr {int(floor((round($y * $dbu) + $pin_height - $track_origin) / double($track_step)))}]
+    set y [expr {($track_origin + $tracks * $track_step - $pin_height) / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set y [expr {$y - $sram_height - $column_gap}]

@@ -46,7 +46,8 @@ load_ff = 10.0
 
 [files]
 synth = "build/cce_slice/synth/cce_slice.v"
-def = "build/cce_slice/placed.def"
+def = "build/cce_slice/final.def"
+gds = "build/cce_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
