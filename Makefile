@@ -7,7 +7,7 @@ SHELL := bash
 include tools/flow.mk
 
 # The top level's stages
--include flow/top.mk
+include flow/top.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS

@@ -1,0 +1,81 @@
+# Top scan shift mode
+
+# Shift clocks, both at 100 MHz and still asynchronous
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# Hold scan_en high, since every flop shifts in this mode
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+# The SRAMs keep their 10% derate in the slice's own constraints. No slice port reaches an
+# SRAM without a register between, so the slice's timing view holds no SRAM arc.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Scan chain ends, half a period each way
+# Chain 34 shifts through the APB domain, so its ends count from apb_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 5000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 5000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[34]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[34]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[34]}]
+
+# Event and grant ports, half a period each way
+set port_inputs [get_ports {ev*_valid ev*_data[*] gr*_ready}]
+set_input_delay {*}$core_outside -max 5000 $port_inputs
+set_input_delay {*}$core_outside -min 0 $port_inputs
+set port_outputs [get_ports {ev*_ready gr*_valid gr*_data[*]}]
+set_output_delay {*}$core_outside -max 5000 $port_outputs
+set_output_delay {*}$core_outside -min 0 $port_outputs
+
+# APB, half a period each way
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr apb_irq}]
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Crossings between apb_clk and clk
+# Bound every path from apb_clk to clk to one clk period and drop its hold check, as in
+# functional mode. The chains never cross, because the APB domain shifts on a chain of
+# its own.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+# Only the bound above applies between the asynchronous clocks.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+# Bound every path from clk to apb_clk to one clk period as well, as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+# Only the bound above applies between the asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# Asynchronous resets
+# Give each reset a delay of zero on its own clock, so that its paths are timed at all
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# Bound each reset to one clk period from its pin to its synchronizer, as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+# The resets are asynchronous to both clocks, so only the bound above applies.
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

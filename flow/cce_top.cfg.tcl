@@ -1,0 +1,79 @@
+# Top layout settings
+
+# Design
+set design cce_top
+set build $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set sdc_func constraints/cce_top_func.sdc
+set_thread_count $::env(THREADS)
+
+# Kit at the slow corner, and the slice's views
+set platform $::env(PLATFORM_DIR)
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+lappend lefs $::env(SLICE_LEF)
+set libs [concat $::env(LIBERTY) $::env(SLICE_LIBERTY)]
+set rc_script $platform/setRC.tcl
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
+
+# Floorplan
+# The core spacing is a whole number of rows, sites and M5 tracks, so that slices placed
+# on the joint grid of 0.432 um bring their pins onto the top's tracks.
+set slice_master cce_slice
+set slice_regexp {^u_slice(\d+)$}
+set slice_columns 4
+set channel_max 12.0
+set west_region 30.0
+set edge_strip 7.0
+set core_space 2.16
+set joint_grid 0.432
+set slice_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set scan_pin_heights {32 0.75 33 0.25 34 0.625}
+
+# Power grid
+# Over the slices the grid has M7 to M9 alone, since the slices hold M1 to M6. M7 joins
+# their M6 straps, closer over their SRAM columns, and the M8 and M9 mesh feeds M7.
+set rail_width 0.018
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set slice_core_space 1.08
+set sram_column_width 8.36
+set sram_strap_pitch 2.7
+set strap_m8_width 1.6
+set strap_m8_pitch 10.8
+set strap_m9_width 1.6
+set strap_m9_pitch 20.0
+set v6_cut_pitch 0.078
+set v7_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Scan
+# Chains 32 and 33 carry the core domain and chain 34 the APB domain alone. Reset
+# synchronizers and synchronizer first stages stay off the chains.
+set scan_flop_pattern {^DFFHQN(x[1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_flop_twin {SDFH\1_ASAP7_75t_\2}
+set scan_exclude {*_reset_sync.* *.first_stage*}
+set core_chains {32 33}
+set apb_chain 34
+set core_clock clk
+set apb_clock apb_clk
+set scan_band 2.16
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+# The regions hold the west block by module, and each port's counters by name.
+set west_cells {u_apb_slave.* u_access_port.* u_register_file.* u_command_sequencer.* u_profile_store.*
+                u_time_base.* u_core_reset_sync.* u_apb_reset_sync.*}
+set counter_cells {g_port\[%d\].u_port_counters.*}
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers M4-M7
+set setup_margin 20
