@@ -54,3 +54,15 @@ define equivalence
 	@grep -h "Verdict" $(6)/run.log
 endef
 comma := ,
+
+# Four-state run of a bench from X, with no random start state
+# $(call xprop_sim,BENCH TOP,FILES,PLUSARGS)
+xprop_sim = poppy sim --threads 1 --top $(1) $(2) $(3)
+
+# Netlist simulation with Verilator's options: build, then run
+# $(call shift_sim,BENCH TOP,FILES,BUILD FOLDER,THREADS)
+shift_sim = ( poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(4) --top-module $(1) -Mdir $(3) $(2) \
+  > $(3).log 2>&1 || { tail -20 $(3).log; false; } ) && $(3)/V$(1)
+
+# Keep a layout script's own lines, without the tool's notes and its lines on files read and written
+PNR_PROGRESS = sed -u -e '/^\[INFO /d' -e '/^\[WARNING /d' -e '/generated-by: /d'
