@@ -9,6 +9,9 @@ include tools/flow.mk
 # The top level's stages
 include flow/top.mk
 
+# The project's own checks beside sign-off
+include flow/checks.mk
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS
 

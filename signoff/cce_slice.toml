@@ -58,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[103]"]
+reason = "bit 103 of a profile is reserved and never read; the top drives it low"
