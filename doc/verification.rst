@@ -1,0 +1,247 @@
+Sandfly-CCE verification
+========================
+
+The testbench ``cce_tb`` places ``cce_top`` once as ``dut`` and checks it at
+its ports against a reference model written from the specification. The bench
+drives ``clk`` at ``+period_ns`` (1.25 ns by default), ``apb_clk`` at 10 ns,
+both resets, an APB master, and a stand-in transmit scheduler on each of the
+eight event and grant ports. ``scan_en`` and ``scan_in`` are held at 0. Every
+run prints its progress, a ``CHECK FAIL`` line for each failed check, and
+ends with exactly one ``BENCH PASS`` or ``BENCH FAIL`` line.
+
+Files
+-----
+
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``tb/cce_model_pkg.sv``        reference model: formats, window arithmetic,
+                               SEC-DED, one slice model per port, time base
+``tb/cce_tb_traffic_pkg.sv``   port scheduler stand-in: grants in, sends and
+                               acknowledgments out, ``gr_ready`` patterns
+``tb/cce_tb.sv``               bench module, APB master, monitor and runs
+=============================  ===============================================
+
+Compile the RTL first, then ``tb/models/fakeregfile_128x64.sv``, then (for
+your own runs) ``tb/models/icg_cells.sv``, then the three files above in the
+order given. Give the simulator a default timescale of ``1ns/1ps`` because
+the RTL sets none. For example::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cce_tb -f files.f
+    obj_dir/Vcce_tb +test=workload
+    poppy sim -f files.f --top cce_tb --seed 1 --timescale 1ns/1ps +test=workload
+
+==============  ==============================================================
+Plusarg         Effect
+==============  ==============================================================
+``+test=``      run to perform (table below), ``workload`` by default
+``+seed=``      seed of the scheduler's traffic (default 1)
+``+trace=``     print every event in stage D and every grant of one port
+``+long_rtt=``  round trip of the R16 case in ``review`` (default 20,000)
+==============  ==============================================================
+
+The traffic comes from the bench's own xorshift generator, so you see the same
+sequence in every simulator. The bench assumes no register value before the
+first reset, so every run also passes from a random start state (Verilator
+built with ``--x-initial unique`` and run with ``+verilator+rand+reset+2``, or
+Poppy with ``--two-state=random:N --two-state-module cce_top``).
+
+How the bench judges
+--------------------
+
+The model follows every accepted event to its stage D cycle. An event
+accepted in cycle t reaches stage D in cycle t + 1, or one cycle after the
+event ahead of it. A command is placed between the events accepted before
+``ev_ready`` fell and those accepted after it rose. An event's increase and
+cut are computed from the window written by the events on its connection
+that were in stage D eight or more cycles before it, and every other field of
+the update uses the connection's latest state, as the update rule states.
+
+The model runs the grant picker cycle by cycle: picker fields written at the
+end of stage W (seven cycles after stage D), the first stage's two
+eligibility bits, the round-robin pick with the previous grant's second bit,
+the two-entry output queue and the sequence counter. The bench compares
+``grP_valid`` and ``grP_data`` with the model in every cycle of every run, so
+a grant that is early, late, to the wrong connection or with the wrong
+sequence fails at once (check ``grant_stream``). The acknowledgment sample
+rule uses the model's own sequence counter at the acknowledgment's stage D.
+
+Each command through CMD is compared beat by beat with the model's response.
+Counters are read at quiet points, with ``gr_ready`` held low, and compared
+with the model's counts. Query responses show the window, in-flight count,
+sequences, cut-pending bit and last-cut time of a connection, so a wrong
+window anywhere in a connection's history shows in the next query.
+
+A few quantities are not fixed by the specification, and the bench accepts
+their whole range.
+
+* The pending count in a response may be any value that the connection's
+  pending count took while the command was in flight.
+* The last-cut time is in time base units, whose offset from the bench's
+  cycle count is learnt from the first query after a reset or a TIME load.
+  The offset must lie within 400 cycles of the expected value, and every
+  later query must match it exactly.
+* A connection whose profile is rewritten while its events are in the
+  pipeline may use the old profile for any number of those events and the
+  new one for the rest. The next query must match one such order.
+* After an uncorrectable error, the headroom in a response may be the value
+  that the last good event wrote or the one that the closed word gives.
+* A port may complete a handshake at the first two ``clk`` edges after
+  ``rst_n`` falls, because the slice's reset register is two registers
+  behind the pin. From the third edge until ``ev_ready`` rises again,
+  ``ev_ready`` and ``gr_valid`` must be low.
+* An APB access that starts within the APB synchronizer's delay after
+  ``rst_n`` rises may complete with ``apb_slverr``. The next one must not.
+
+The round-robin pointer is taken as 0 after reset.
+
+Runs
+----
+
+Simulated and wall times are from Verilator on one core of the project's
+machine, about 15 s for all eight runs.
+
+===============  =============================================================  ========  ======
+Run              What it does                                                   Sim time  Wall
+===============  =============================================================  ========  ======
+``workload``     three connections on every port, sends and acknowledgments     34 us     2.2 s
+                 each cycle, backlog changes in bits 21:20, 6,000 cycles of
+                 sustained traffic, then a query of every connection and all
+                 counters
+``resets``       ``rst_n`` alone in mid-traffic, APB access during it, a        35 us     2.8 s
+                 command and an event in the first cycle after it, then
+                 ``apb_rst_n`` alone while a command is being polled
+``reset_sweep``  both resets at 40 ns from the simulator's start state, then    22 us     1.2 s
+                 ``rst_n``, ``apb_rst_n`` and both in every ``apb_clk`` cycle
+                 of one APB write, with an access in the first cycle after
+``errors``       format drops, a dropped send and the ring, single and double   28 us     1.6 s
+                 errors through inject, case (d), refusals, release of a
+                 stuck connection, unlisted addresses, interrupts, counter
+                 clear
+``config``       queries, setups, a burst of five setups, a teardown and a      38 us     2.5 s
+                 profile commit under full-rate traffic, setup followed by an
+                 event, acknowledgment to grant latency
+``review``       R1, R2, R3, R5, R7, R10, R11, R14, R15 and R16, one port       53 us     3.6 s
+                 each, side by side
+``review_time``  R4: cuts, a TIME load of 5/8 of the range, then congestion     6 us      0.3 s
+``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.2 s
+===============  =============================================================  ========  ======
+
+``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
+events per cycle over the sustained window), ``FIGURE cycles`` (the window's
+length) and ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, which
+bound the window for the power estimate.
+
+Checks
+------
+
+The first seven checks are made in every cycle of every run, and every run
+compares each command response and counter that it reads. A failure prints
+the check's name.
+
+==============================  ================================================  ==================  ===========
+Check                           Judges                                            Covers              Run
+==============================  ================================================  ==================  ===========
+``grant_stream``                grant valid, connection and sequence in every     R1, R2, R7, R14,    all
+                                cycle, against the model                          (b), (c)
+``ack_to_picker``               no acknowledgment has more than one event queued  R8                  all
+                                ahead of it
+``ev_ready``                    ``ev_ready`` high except around a command or      configuration       all
+                                commit
+``command_drain``               ``ev_ready`` falls for every pipeline command     R8                  all
+``pending_range``               no pending count above 63                         (b)                 all
+``reset_ports``                 ``ev_ready`` and ``gr_valid`` low while the       R9                  all
+                                slice is in reset or initialising
+``reset_init``                  ``ev_ready`` rises 128 to 152 cycles after        resets              all
+                                ``rst_n``
+``query``, ``window_query``     every beat of a query against the model           R5, R11, R15,       all
+                                                                                  windows
+``counters``                    the eight counters of a port                      counters, R3        all
+``throughput``                  1.0 events per cycle on the lowest port           sustained rate      workload
+``reset_first_event``           event taken in the first cycle of ``ev_ready``    R9                  resets
+                                after ``rst_n``
+``apb_during_reset``            ``apb_slverr`` for a read and a write while       R9                  resets
+                                ``rst_n`` is low
+``command_after_reset``         command written in the first cycle after          R9                  resets
+                                ``rst_n``, answered once the slices are ready
+``command_busy``                ``apb_slverr`` for a CMD write while a command    commands            resets
+                                is busy
+``apb_reset_abandons``          access abandoned by ``apb_rst_n``, next one       R9                  resets
+                                normal, command still answered
+``reset_sweep_*``               first access after each reset, register old or    minimum resets      reset_sweep
+                                new after an APB reset, profiles and IRQ_STATUS
+                                zero after a core reset
+``drop_*``                      reserved bits, backlog bits on backlog and idle   formats             errors
+                                events, connections 256 and 511, free
+                                connections, no ring write by a dropped send
+``corrected_*``                 single errors in data, check and parity bits      SEC-DED             errors
+                                corrected, counted and written back
+``uncorrectable_closes``        double error drops the event, closes the          SEC-DED, (d)        errors
+                                connection, counts, raises IRQ
+``setup_after_uncorrectable``   setup refused with a grant pending, accepted      (d)                 errors
+                                after release
+``command_uncorrectable``       query of a double error answered with status 2    SEC-DED             errors
+                                and counted
+``release_uncorrectable_word``  release of a double error done and not counted    SEC-DED             errors
+``setup_busy``,                 refusals of a busy setup, a free teardown, bad    commands            errors
+``teardown_free``,              codes, connections 256, 300 and 511
+``bad_code``,
+``bad_connection``
+``release_stuck``,              release of a closing connection whose packets     commands            errors
+``events_after_release``        never return, events right after it
+``unlisted_address``,           APB map                                           registers           errors
+``read_only``
+``irq_*``                       IRQ_STATUS bits, write-one-to-clear, ``apb_irq``  registers           errors
+                                with IRQ_ENABLE, command done from commands and
+                                from a refused commit
+``query_in_traffic``            queries of busy connections                       R8                  config
+``setup_next_cycle``            event taken in the first cycle after the setup's  R8                  config
+                                ``ev_ready`` rise
+``setup_burst``                 five setups back to back under traffic            R8                  config
+``ack_to_grant``                grant at most 11 cycles after an acknowledgment,  R8, 12-cycle bound  config
+                                also right after a command
+``time_read``                   TIME within the access window                     time base           config
+``r1_line_rate``                a lone connection granted every cycle             R1                  review
+``r2_backlogged_only``,         grants only to backlogged connections, pending    R2                  review
+``r2_pending_returned``         back to zero after idle
+``r3_ring_overrun``             acknowledgments of overwritten entries give no    R3                  review
+                                sample and are counted
+``r5_window_growth``            a window of 1,000 packets grows by the model's    R5                  review
+                                amount
+``r7_ready_toggle``             every sequence granted once with ``gr_ready``     R7                  review
+                                toggling
+``r10_*``                       teardown with packets in flight, setup refused    R10                 review
+                                until drained
+``r11_ceiling``, ``r11_floor``  ceiling 4095.0 with a saturating sum, floor 1.0   R11                 review
+                                under a large cut
+``r14_round_robin``             strict rotation over four connections of one      R14                 review
+                                group and one outside it
+``r15_whole_profile``           profile rewritten twice under traffic             R15                 review
+``r16_long_round_trip``         a 20,000-cycle round trip cuts by the model's     R16                 review
+                                amount
+``r4_*``, ``time_load``         cut, TIME load, the first sample above target     R4                  review_time
+                                cuts, with and without cut pending
+``stride_*``                    1,024 outstanding: no samples at stride 1,        (a)                 cases
+                                samples and cuts at stride 2
+``headroom_one``,               one grant until the send, 63 grants and no more   (b)                 cases
+``pending_no_wrap``
+``backlog_bits``                bits 21:20 on sends and acknowledgments           (c)                 cases
+``late_sends_line_rate``        0.488 grants a cycle with sends 40 cycles after   (e)                 cases
+                                their grants
+``profile_*_refused``,          profiles and initial windows outside 1.0 to       (f)                 cases
+``setup_window_refused``        4095.0 refused
+==============================  ================================================  ==================  ===========
+
+Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by
+the testbench.
+
+Limits
+------
+
+A round trip above 2\ :sup:`20` cycles is not simulated, because it would
+take more than a million cycles. R16 uses 20,000 cycles, which exercises the
+difference up to bit 14. Round trips that span a TIME load are undefined, so
+the R4 run keeps no sampled packet across the load. An event that meets an
+injected error while another event on the same connection is still in the
+pipeline is left out, because the specification does not fix whether its
+error is counted.

@@ -1,0 +1,1994 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module cce_tb;
+
+  import cce_model_pkg::*;
+  import cce_tb_traffic_pkg::*;
+
+  // register map
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONTROL = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam bit [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam bit [11:0] ADDR_TIME = 12'h014;
+  localparam bit [11:0] ADDR_CMD = 12'h020;
+  localparam bit [11:0] ADDR_CMD_DATA0 = 12'h024;
+  localparam bit [11:0] ADDR_CMD_DATA1 = 12'h028;
+  localparam bit [11:0] ADDR_RESULT = 12'h030;
+  localparam bit [11:0] ADDR_PROF_TARGET = 12'h050;
+  localparam bit [11:0] ADDR_PROF_GAINS = 12'h054;
+  localparam bit [11:0] ADDR_PROF_FLOOR = 12'h058;
+  localparam bit [11:0] ADDR_PROF_CEILING = 12'h05C;
+  localparam bit [11:0] ADDR_PROF_COMMIT = 12'h060;
+  localparam bit [11:0] ADDR_COUNT = 12'h100;
+  localparam bit [11:0] ADDR_PROFILE = 12'h200;
+  localparam bit [31:0] ID_VALUE = 32'h0CCE_0100;
+
+  // The slice's reset register sits two clk edges behind the rst_n pin (top register, slice register), so a
+  // port can still complete a handshake at those two edges.
+  localparam int RESET_PORT_EDGES = 2;
+  localparam int INIT_CYCLES = 128;
+
+  // clocks and resets
+  real  period_ns;
+  logic clk;
+  logic apb_clk;
+  logic rst_n;
+  logic apb_rst_n;
+
+  // APB
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  wire  [31:0] apb_rdata;
+  wire         apb_ready;
+  wire         apb_slverr;
+  wire         apb_irq;
+
+  // event and grant ports
+  logic [PORTS-1:0] ev_valid;
+  logic [63:0]      ev_data [PORTS];
+  wire  [PORTS-1:0] ev_ready;
+  wire  [PORTS-1:0] gr_valid;
+  wire  [31:0]      gr_data [PORTS];
+  logic [PORTS-1:0] gr_ready;
+  logic             scan_en;
+  logic [34:0]      scan_in;
+  wire  [34:0]      scan_out;
+
+  cce_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .apb_irq    (apb_irq),
+    .ev0_valid  (ev_valid[0]),
+    .ev0_data   (ev_data[0]),
+    .ev0_ready  (ev_ready[0]),
+    .ev1_valid  (ev_valid[1]),
+    .ev1_data   (ev_data[1]),
+    .ev1_ready  (ev_ready[1]),
+    .ev2_valid  (ev_valid[2]),
+    .ev2_data   (ev_data[2]),
+    .ev2_ready  (ev_ready[2]),
+    .ev3_valid  (ev_valid[3]),
+    .ev3_data   (ev_data[3]),
+    .ev3_ready  (ev_ready[3]),
+    .ev4_valid  (ev_valid[4]),
+    .ev4_data   (ev_data[4]),
+    .ev4_ready  (ev_ready[4]),
+    .ev5_valid  (ev_valid[5]),
+    .ev5_data   (ev_data[5]),
+    .ev5_ready  (ev_ready[5]),
+    .ev6_valid  (ev_valid[6]),
+    .ev6_data   (ev_data[6]),
+    .ev6_ready  (ev_ready[6]),
+    .ev7_valid  (ev_valid[7]),
+    .ev7_data   (ev_data[7]),
+    .ev7_ready  (ev_ready[7]),
+    .gr0_valid  (gr_valid[0]),
+    .gr0_data   (gr_data[0]),
+    .gr0_ready  (gr_ready[0]),
+    .gr1_valid  (gr_valid[1]),
+    .gr1_data   (gr_data[1]),
+    .gr1_ready  (gr_ready[1]),
+    .gr2_valid  (gr_valid[2]),
+    .gr2_data   (gr_data[2]),
+    .gr2_ready  (gr_ready[2]),
+    .gr3_valid  (gr_valid[3]),
+    .gr3_data   (gr_data[3]),
+    .gr3_ready  (gr_ready[3]),
+    .gr4_valid  (gr_valid[4]),
+    .gr4_data   (gr_data[4]),
+    .gr4_ready  (gr_ready[4]),
+    .gr5_valid  (gr_valid[5]),
+    .gr5_data   (gr_data[5]),
+    .gr5_ready  (gr_ready[5]),
+    .gr6_valid  (gr_valid[6]),
+    .gr6_data   (gr_data[6]),
+    .gr6_ready  (gr_ready[6]),
+    .gr7_valid  (gr_valid[7]),
+    .gr7_data   (gr_data[7]),
+    .gr7_ready  (gr_ready[7]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // models
+  cce_time_model     timebase;
+  cce_slice_model    model [PORTS];
+  cce_port_scheduler scheduler [PORTS];
+  profile_t          top_profile [PROFILES];
+
+  longint    cycle;
+  int        seed;
+  string     test_name;
+  bit        port_live [PORTS];
+  bit        reset_window [PORTS];
+  longint    live_cycle [PORTS];
+  int        reset_edges;
+  longint    core_release_cycle;
+  bit        command_open [PORTS];
+  bit        command_seen [PORTS];
+  bit [3:0]  command_op [PORTS];
+  int        command_connection [PORTS];
+  bit [103:0] command_data [PORTS];
+  bit        commit_open;
+  bit [31:0] data0_cache;
+  bit [31:0] data1_cache;
+  bit        data_cache_valid;
+  real       watchdog_ns;
+  bit        apb_lock;
+  bit        command_lock;
+  int        trace_port;
+  bit        ready_before [PORTS];
+  longint    ready_rise [PORTS];
+
+  // clocks
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #(3.1);
+    forever begin
+      #(5.0);
+      apb_clk = !apb_clk;
+    end
+  end
+
+  // watchdog, set by each run to about twice its length
+  initial begin
+    watchdog_ns = 200000.0;
+    #(1.0);
+    while ($realtime < watchdog_ns) begin
+      #(500.0);
+    end
+    fail("watchdog", $sformatf("run %s still going at %0t", test_name, $time));
+    finish_run();
+  end
+
+  // monitor: ports, model and scoreboard at every clk edge
+  always @(posedge clk) begin
+    bit        expected_valid;
+    bit [31:0] expected_data;
+    event_t    ev;
+    if (!rst_n) begin
+      reset_edges++;
+      for (int p = 0; p < PORTS; p++) begin
+        port_live[p] = 1'b0;
+        reset_window[p] = 1'b1;
+        ready_before[p] = 1'b0;
+        if (ev_valid[p] && ev_ready[p]) begin
+          scheduler[p].accepted(cycle, ev_data[p]);
+        end
+        if (reset_edges > RESET_PORT_EDGES) begin
+          check(!ev_ready[p] && !gr_valid[p], "reset_ports",
+                $sformatf("port %0d: ev_ready %0b gr_valid %0b while the slice is in reset", p, ev_ready[p], gr_valid[p]));
+        end
+      end
+    end else begin
+      if (reset_edges > 0) begin
+        core_release_cycle = cycle;
+        timebase.start_epoch(-(cycle + 3));
+      end
+      reset_edges = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (reset_window[p]) begin
+          if (ev_ready[p]) begin
+            reset_window[p] = 1'b0;
+            check(cycle - core_release_cycle >= INIT_CYCLES && cycle - core_release_cycle <= INIT_CYCLES + 24,
+                  "reset_init", $sformatf("port %0d: ev_ready rose %0d cycles after rst_n", p, cycle - core_release_cycle));
+            model[p].reset();
+            model[p].trace = p == trace_port;
+            port_live[p] = 1'b1;
+            live_cycle[p] = cycle;
+          end else begin
+            check(!gr_valid[p], "reset_ports", $sformatf("port %0d: gr_valid during initialisation", p));
+          end
+        end
+        if (ev_ready[p] && !ready_before[p]) begin
+          ready_rise[p] = cycle;
+        end
+        ready_before[p] = ev_ready[p];
+        if (port_live[p]) begin
+          if (ev_valid[p] && ev_ready[p]) begin
+            ev = ev_data[p];
+            void'(model[p].accept_event(ev, cycle));
+            scheduler[p].accepted(cycle, ev);
+          end
+          if (command_open[p] && !command_seen[p] && !ev_ready[p]) begin
+            command_seen[p] = 1'b1;
+            model[p].accept_command(command_op[p], command_connection[p], command_data[p], cycle);
+          end
+          if (!ev_ready[p] && !command_open[p] && !commit_open) begin
+            fail("ev_ready", $sformatf("port %0d: ev_ready low in cycle %0d with no command", p, cycle));
+          end
+          model[p].step(cycle, gr_ready[p], expected_valid, expected_data);
+          if (gr_valid[p] != expected_valid || (expected_valid && gr_data[p] != expected_data)) begin
+            fail("grant_stream", $sformatf("port %0d cycle %0d: expected valid %0b connection %0d sequence %0d, seen valid %0b connection %0d sequence %0d",
+                                           p, cycle, expected_valid, expected_data[31:23], expected_data[22:0], gr_valid[p],
+                                           gr_data[p][31:23], gr_data[p][22:0]));
+          end
+          if (gr_valid[p] && gr_ready[p]) begin
+            scheduler[p].granted(cycle, gr_data[p]);
+          end
+        end
+      end
+    end
+    cycle++;
+  end
+
+  // drivers: events and gr_ready change between edges
+  always @(negedge clk) begin
+    event_t ev;
+    for (int p = 0; p < PORTS; p++) begin
+      if (scheduler[p].present(cycle, ev)) begin
+        ev_valid[p] <= 1'b1;
+        ev_data[p] <= ev;
+      end else begin
+        ev_valid[p] <= 1'b0;
+        ev_data[p] <= {scheduler[p].random.next(), scheduler[p].random.next()};
+      end
+      gr_ready[p] <= scheduler[p].ready(cycle);
+    end
+  end
+
+  // run control
+
+  task automatic finish_run();
+    $display("checks %0d, failures %0d", check_count, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_live();
+    int waited;
+    bit all_live;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all_live = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        all_live &= port_live[p];
+      end
+    end while (!all_live && waited < 2000);
+    check(all_live, "reset_init", "slices never raised ev_ready");
+  endtask
+
+  // APB master; an APB reset abandons the access
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output bit completed);
+    int waited;
+    completed = 1'b0;
+    slverr = 1'b0;
+    rdata = '0;
+    while (apb_lock) begin
+      @(posedge apb_clk);
+    end
+    apb_lock = 1'b1;
+    @(posedge apb_clk);
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write <= write;
+    apb_addr <= addr;
+    apb_wdata <= wdata;
+    @(posedge apb_clk);
+    if (apb_rst_n) begin
+      apb_enable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (!apb_rst_n) begin
+          break;
+        end
+        if (apb_ready) begin
+          completed = 1'b1;
+          slverr = apb_slverr;
+          rdata = apb_rdata;
+          break;
+        end
+        waited++;
+        if (waited > 300) begin
+          fail("apb_timeout", $sformatf("access to %03h never completed", addr));
+          break;
+        end
+      end
+    end
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_lock = 1'b0;
+  endtask
+
+  // one command or profile commit at a time across parallel sequences
+  task automatic lock_command();
+    while (command_lock) begin
+      @(posedge clk);
+    end
+    command_lock = 1'b1;
+  endtask
+
+  task automatic unlock_command();
+    command_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, addr, '0, data, slverr, completed);
+    check(completed && !slverr, "apb_access", $sformatf("read of %03h: completed %0b slverr %0b", addr, completed, slverr));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] ignored;
+    bit slverr;
+    bit completed;
+    apb_access(1'b1, addr, data, ignored, slverr, completed);
+    check(completed && !slverr, "apb_access", $sformatf("write of %03h: completed %0b slverr %0b", addr, completed, slverr));
+  endtask
+
+  task automatic expect_read(input bit [11:0] addr, input bit [31:0] expected, input string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    check(data == expected, name, $sformatf("register %03h: expected %08h, seen %08h", addr, expected, data));
+  endtask
+
+  task automatic wait_not_busy(input string name, output bit [31:0] status_value);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status_value);
+      polls++;
+    end while (status_value[0] && polls < 100);
+    check(!status_value[0], name, "STATUS stayed busy");
+  endtask
+
+  // configuration
+
+  function automatic profile_t make_profile(int target, int step, int gain, int max_cut, longint unsigned floor_value,
+                                            longint unsigned ceiling_value);
+    profile_t value;
+    value = '0;
+    value.target = 23'(target);
+    value.step = 8'(step);
+    value.gain = 8'(gain);
+    value.max_cut = 8'(max_cut);
+    value.floor = 28'(floor_value);
+    value.ceiling = 28'(ceiling_value);
+    return value;
+  endfunction
+
+  function automatic longint unsigned packets(int whole);
+    return longint'(whole) << 16;
+  endfunction
+
+  task automatic commit_profile(input int index, input profile_t value, input string name);
+    bit [31:0] status_value;
+    bit valid;
+    valid = profile_valid(value);
+    lock_command();
+    reg_write(ADDR_PROF_TARGET, {9'd0, value.target});
+    reg_write(ADDR_PROF_GAINS, {8'd0, value.max_cut, value.gain, value.step});
+    reg_write(ADDR_PROF_FLOOR, {4'd0, value.floor});
+    reg_write(ADDR_PROF_CEILING, {4'd0, value.ceiling});
+    if (valid) begin
+      commit_open = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        model[p].begin_profile(index, value);
+      end
+    end
+    reg_write(ADDR_PROF_COMMIT, 32'(index));
+    wait_not_busy(name, status_value);
+    check(status_value[2:1] == (valid ? STATUS_DONE : STATUS_REFUSED), name,
+          $sformatf("profile %0d commit status %0d", index, status_value[2:1]));
+    if (valid) begin
+      top_profile[index] = value;
+      for (int p = 0; p < PORTS; p++) begin
+        model[p].end_profile();
+      end
+      commit_open = 1'b0;
+    end
+    unlock_command();
+  endtask
+
+  task automatic check_profile_registers(input int index, input string name);
+    expect_read(ADDR_PROFILE + 12'(16 * index), {9'd0, top_profile[index].target}, name);
+    expect_read(ADDR_PROFILE + 12'(16 * index + 4),
+                {8'd0, top_profile[index].max_cut, top_profile[index].gain, top_profile[index].step}, name);
+    expect_read(ADDR_PROFILE + 12'(16 * index + 8), {4'd0, top_profile[index].floor}, name);
+    expect_read(ADDR_PROFILE + 12'(16 * index + 12), {4'd0, top_profile[index].ceiling}, name);
+  endtask
+
+  // one command through CMD, compared with the model
+  task automatic run_command(input int port, input bit [3:0] op, input int conn, input bit [31:0] data0,
+                             input bit [31:0] data1, input bit read_results, input string name,
+                             output bit [1:0] status);
+    bit [31:0] status_value;
+    bit [31:0] beats [5];
+    bit top_refuses;
+    bit pipeline_command;
+    int waited;
+    top_refuses = !(op inside {OP_SETUP, OP_TEARDOWN, OP_RELEASE, OP_QUERY, OP_INJECT, OP_PORT});
+    if (op == OP_SETUP) begin
+      top_refuses = data0[27:0] < 28'h001_0000 || data0[27:0] > 28'hFFF_0000 || data0[31:28] != 0 ||
+                    !profile_valid(top_profile[data1[3:0]]);
+    end
+    pipeline_command = !top_refuses && op != OP_PORT && conn < CONNECTIONS;
+    lock_command();
+
+    if (op inside {OP_SETUP, OP_INJECT, OP_PORT} && (!data_cache_valid || data0 != data0_cache)) begin
+      reg_write(ADDR_CMD_DATA0, data0);
+      data0_cache = data0;
+    end
+    if (op == OP_SETUP && (!data_cache_valid || data1 != data1_cache)) begin
+      reg_write(ADDR_CMD_DATA1, data1);
+      data1_cache = data1;
+    end
+    data_cache_valid = 1'b1;
+
+    command_op[port] = op;
+    command_connection[port] = conn;
+    command_data[port] = (op == OP_SETUP) ? {72'd0, data1[3:0], data0[27:0]} : {72'd0, data0};
+    command_seen[port] = 1'b0;
+    command_open[port] = 1'b1;
+    reg_write(ADDR_CMD, {7'd0, 9'(conn), 9'd0, 3'(port), op});
+    wait_not_busy(name, status_value);
+    status = status_value[2:1];
+
+    if (top_refuses) begin
+      check(status == STATUS_REFUSED, name, $sformatf("port %0d command %0d: status %0d, expected refused at once", port, op, status));
+    end else begin
+      if (!command_seen[port]) begin
+        check(!pipeline_command, "command_drain",
+              $sformatf("port %0d command %0d connection %0d: ev_ready never fell", port, op, conn));
+        model[port].accept_command(op, conn, command_data[port], cycle);
+      end
+      waited = 0;
+      while (!model[port].response_ready && waited < 64) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(status == model[port].response_status, name,
+            $sformatf("port %0d command %0d connection %0d: status %0d, model %0d", port, op, conn, status,
+                      model[port].response_status));
+      if (read_results) begin
+        for (int i = 0; i < 5; i++) begin
+          reg_read(ADDR_RESULT + 12'(4 * i), beats[i]);
+        end
+        model[port].check_response(beats, name);
+      end
+    end
+    command_open[port] = 1'b0;
+    unlock_command();
+  endtask
+
+  task automatic wait_command_seen(input int port);
+    int waited;
+    waited = 0;
+    while (!(command_open[port] && command_seen[port]) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic setup(input int port, input int conn, input int profile_index, input longint unsigned window,
+                       input bit read_results, input string name);
+    bit [1:0] status;
+    run_command(port, OP_SETUP, conn, 32'(window), 32'(profile_index), read_results, name, status);
+    check(status == STATUS_DONE, name, $sformatf("port %0d connection %0d: setup status %0d", port, conn, status));
+  endtask
+
+  task automatic query(input int port, input int conn, input string name);
+    bit [1:0] status;
+    run_command(port, OP_QUERY, conn, '0, '0, 1'b1, name, status);
+  endtask
+
+  task automatic command(input int port, input bit [3:0] op, input int conn, input bit [31:0] data0, input string name,
+                         input bit [1:0] expected_status);
+    bit [1:0] status;
+    run_command(port, op, conn, data0, '0, 1'b1, name, status);
+    check(status == expected_status, name, $sformatf("port %0d command %0d connection %0d: status %0d, expected %0d",
+                                                     port, op, conn, status, expected_status));
+  endtask
+
+  // traffic control
+
+  task automatic stop_port(input int p);
+    int waited;
+    for (int i = 0; i < CONNECTIONS; i++) begin
+      if (scheduler[p].managed[i] && scheduler[p].active[i]) begin
+        scheduler[p].stop(i, cycle);
+      end
+    end
+    waited = 0;
+    while ((!scheduler[p].quiet() || model[p].busy()) && waited < 20000) begin
+      scheduler[p].flush(cycle);
+      @(posedge clk);
+      waited++;
+    end
+    check(scheduler[p].quiet(), "traffic_drain", $sformatf("port %0d never went quiet", p));
+  endtask
+
+  task automatic stop_all();
+    int waited;
+    bit all_quiet;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < CONNECTIONS; i++) begin
+        if (scheduler[p].managed[i] && scheduler[p].active[i]) begin
+          scheduler[p].stop(i, cycle);
+        end
+      end
+    end
+    waited = 0;
+    do begin
+      all_quiet = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        scheduler[p].flush(cycle);
+        all_quiet &= scheduler[p].quiet() && !model[p].busy();
+      end
+      @(posedge clk);
+      waited++;
+    end while (!all_quiet && waited < 20000);
+    check(all_quiet, "traffic_drain", "ports never went quiet");
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_port_quiet(input int p);
+    int waited;
+    waited = 0;
+    while ((!scheduler[p].quiet() || model[p].busy()) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(!model[p].busy(), "traffic_drain", $sformatf("port %0d never went quiet", p));
+  endtask
+
+  // counters of one port, with grants held so that the grant counter stands still
+  task automatic check_counters(input int p, input string name);
+    bit [31:0] value;
+    int saved_mode;
+    saved_mode = scheduler[p].ready_mode;
+    scheduler[p].ready_mode = READY_LOW;
+    wait_port_quiet(p);
+    wait_cycles(24);
+    for (int k = 0; k < 8; k++) begin
+      reg_read(ADDR_COUNT + 12'(32 * p + 4 * k), value);
+      check(value == model[p].count[k][31:0], name,
+            $sformatf("port %0d counter %0d: expected %0d, seen %0d", p, k, model[p].count[k][31:0], value));
+    end
+    scheduler[p].ready_mode = saved_mode;
+  endtask
+
+  task automatic check_all_counters(input string name);
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, name);
+    end
+  endtask
+
+  // wait until the picker can no longer grant a connection
+  task automatic wait_not_eligible(input int p, input int conn);
+    int waited;
+    waited = 0;
+    while ((model[p].backlog[conn] || model[p].eligible[conn]) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    check(!model[p].backlog[conn], "traffic_drain", $sformatf("port %0d connection %0d still backlogged", p, conn));
+  endtask
+
+  // push one event and wait until the port takes it; returns the cycle
+  task automatic send_event(input int p, input event_t ev, output longint at);
+    int waited;
+    longint earlier;
+    earlier = scheduler[p].accepted_total;
+    scheduler[p].push(ev);
+    waited = 0;
+    while (scheduler[p].accepted_total == earlier && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(scheduler[p].accepted_total > earlier, "event_accept", $sformatf("port %0d never took an event", p));
+    at = scheduler[p].last_accept_cycle;
+  endtask
+
+  // Both resets fall just after time zero, so that the asynchronous reset sees an edge from any start state.
+  task automatic start_up(input real core_low_ns, input real apb_low_ns);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    #(0.2);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        #(core_low_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(apb_low_ns);
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_live();
+    expect_read(ADDR_ID, ID_VALUE, "register_id");
+  endtask
+
+  // common set-up
+
+  task automatic standard_profiles();
+    commit_profile(0, make_profile(800, 48, 96, 96, packets(4), packets(120)), "profile_commit");
+    commit_profile(1, make_profile(950, 64, 128, 128, packets(8), packets(110)), "profile_commit");
+    commit_profile(2, make_profile(700, 32, 160, 64, packets(2), packets(100)), "profile_commit");
+    commit_profile(3, make_profile(1100, 80, 64, 160, packets(6), packets(128)), "profile_commit");
+  endtask
+
+  function automatic int traffic_connection(int p, int j);
+    case (j)
+      0: return 16 * p + 3;
+      1: return 16 * p + 9;
+      default: return 200 + 3 * p;
+    endcase
+  endfunction
+
+  task automatic setup_traffic(input int p, input int connections, input bit read_results);
+    for (int j = 0; j < connections; j++) begin
+      setup(p, traffic_connection(p, j), (p + j) % 4, packets(40 + 8 * j), read_results && j == 0, "setup");
+    end
+  endtask
+
+  task automatic start_traffic(input int p, input int connections);
+    for (int j = 0; j < connections; j++) begin
+      scheduler[p].manage(traffic_connection(p, j), 1, 8, 200 + 20 * p, 560 + 80 * j, j == 1);
+      scheduler[p].start(traffic_connection(p, j), cycle);
+    end
+    scheduler[p].filler = FILL_BACKLOG;
+  endtask
+
+  task automatic query_traffic(input int p, input int connections, input string name);
+    for (int j = 0; j < connections; j++) begin
+      query(p, traffic_connection(p, j), name);
+    end
+  endtask
+
+  // workload: every port at one event a cycle
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint accepted_start [PORTS];
+    real rate;
+    real lowest;
+    int conn;
+
+    start_up(100.0, 100.0);
+    standard_profiles();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_traffic(p, 3, p == 0);
+    end
+    $display("workload: %0d connections set up at %0t", 3 * PORTS, $time);
+    for (int p = 0; p < PORTS; p++) begin
+      start_traffic(p, 3);
+    end
+
+    wait_cycles(400);
+    start_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      accepted_start[p] = scheduler[p].accepted_total;
+    end
+    $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+    wait_cycles(2000);
+
+    // take one connection a port off the backlog in bits 21:20 of its next send or acknowledgment
+    for (int p = 0; p < PORTS; p++) begin
+      conn = traffic_connection(p, 2);
+      scheduler[p].active[conn] = 1'b0;
+      scheduler[p].mark_backlog(conn, 1'b0);
+    end
+    wait_cycles(1500);
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].start(traffic_connection(p, 2), cycle);
+    end
+    wait_cycles(2500);
+
+    lowest = 2.0;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = real'(scheduler[p].accepted_total - accepted_start[p]) / real'(cycle - start_cycle);
+      $display("workload: port %0d took %0.4f events a cycle, %0d grants", p, rate, scheduler[p].granted_total);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    $display("FIGURE events_per_cycle %0.4f", lowest);
+    check(lowest >= 1.0, "throughput", $sformatf("lowest port took %0.4f events a cycle", lowest));
+
+    stop_all();
+    for (int p = 0; p < PORTS; p++) begin
+      query_traffic(p, 3, "window_query");
+    end
+    check_all_counters("counters");
+  endtask
+
+  // each reset alone in mid-traffic
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    int waited;
+
+    start_up(100.0, 100.0);
+    standard_profiles();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_traffic(p, 2, 1'b0);
+      start_traffic(p, 2);
+    end
+    wait_cycles(1500);
+
+    // core reset with events offered and gr_ready high
+    $display("resets: rst_n asserted in mid-traffic at %0t", $time);
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].reset_traffic();
+      scheduler[p].ready_mode = READY_HIGH;
+    end
+    for (int i = 0; i < PROFILES; i++) begin
+      top_profile[i] = '0;
+    end
+    data_cache_valid = 1'b0;
+    wait_cycles(RESET_PORT_EDGES + 2);
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].accepts.delete();
+      scheduler[p].log_accepts = 1'b1;
+      scheduler[p].push(make_event(KIND_SEND, 5 + p, 23'(p), 0));
+    end
+
+    // an access while rst_n is low fails
+    #(60.0);
+    apb_access(1'b0, ADDR_ID, '0, value, slverr, completed);
+    check(completed && slverr, "apb_during_reset", $sformatf("read in core reset: completed %0b slverr %0b", completed, slverr));
+    apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h7, value, slverr, completed);
+    check(completed && slverr, "apb_during_reset", $sformatf("write in core reset: completed %0b slverr %0b", completed, slverr));
+    #(73.3);
+    rst_n = 1'b1;
+
+    // first cycle after the reset: a command, which waits for the slices, and a second one while it is busy
+    apb_access(1'b1, ADDR_CMD, {7'd0, 9'd0, 9'd0, 3'd0, OP_QUERY}, value, slverr, completed);
+    if (slverr) begin
+      apb_access(1'b1, ADDR_CMD, {7'd0, 9'd0, 9'd0, 3'd0, OP_QUERY}, value, slverr, completed);
+    end
+    check(completed && !slverr, "apb_after_reset", $sformatf("first command after rst_n: completed %0b slverr %0b",
+                                                           completed, slverr));
+    command_op[0] = OP_QUERY;
+    command_connection[0] = 0;
+    command_data[0] = '0;
+    command_seen[0] = 1'b0;
+    command_open[0] = 1'b1;
+    apb_access(1'b1, ADDR_CMD, {7'd0, 9'd1, 9'd0, 3'd1, OP_QUERY}, value, slverr, completed);
+    check(completed && slverr, "command_busy", $sformatf("CMD write while busy: completed %0b slverr %0b", completed, slverr));
+    wait_not_busy("command_after_reset", value);
+    check(command_seen[0], "command_drain", "port 0 ev_ready never fell for the query");
+    waited = 0;
+    while (!model[0].response_ready && waited < 64) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(value[2:1] == STATUS_DONE, "command_after_reset", $sformatf("status %0d", value[2:1]));
+    begin
+      bit [31:0] beats [5];
+      for (int i = 0; i < 5; i++) begin
+        reg_read(ADDR_RESULT + 12'(4 * i), beats[i]);
+      end
+      model[0].check_response(beats, "command_after_reset");
+    end
+    command_open[0] = 1'b0;
+
+    wait_live();
+    for (int p = 0; p < PORTS; p++) begin
+      check(scheduler[p].accepts.size() > 0 && scheduler[p].accepts[0].cycle == live_cycle[p], "reset_first_event",
+            $sformatf("port %0d: first event after rst_n not taken in the first cycle of ev_ready", p));
+      scheduler[p].log_accepts = 1'b0;
+    end
+    expect_read(ADDR_PROFILE, 32'd0, "reset_profiles");
+    expect_read(ADDR_PROFILE + 12'h0FC, 32'd0, "reset_profiles");
+    check_all_counters("reset_counters");
+
+    // traffic again after the core reset
+    standard_profiles();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_traffic(p, 2, p == 0);
+      start_traffic(p, 2);
+    end
+    wait_cycles(1200);
+
+    // APB reset while polling a command, events keep flowing
+    $display("resets: apb_rst_n asserted in mid-traffic at %0t", $time);
+    lock_command();
+    command_op[3] = OP_QUERY;
+    command_connection[3] = traffic_connection(3, 0);
+    command_data[3] = '0;
+    command_seen[3] = 1'b0;
+    command_open[3] = 1'b1;
+    reg_write(ADDR_CMD, {7'd0, 9'(traffic_connection(3, 0)), 9'd0, 3'd3, OP_QUERY});
+    fork
+      apb_access(1'b0, ADDR_STATUS, '0, value, slverr, completed);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #(1.7);
+        apb_rst_n = 1'b0;
+        #(43.0);
+        apb_rst_n = 1'b1;
+      end
+    join
+    check(!completed, "apb_reset_abandons", "access completed across an APB reset");
+    wait_not_busy("query_across_apb_reset", value);
+    check(command_seen[3], "command_drain", "port 3 ev_ready never fell for the query");
+    begin
+      bit [31:0] beats [5];
+      for (int i = 0; i < 5; i++) begin
+        reg_read(ADDR_RESULT + 12'(4 * i), beats[i]);
+      end
+      model[3].check_response(beats, "query_across_apb_reset");
+    end
+    command_open[3] = 1'b0;
+    unlock_command();
+    wait_cycles(600);
+
+    stop_all();
+    for (int p = 0; p < PORTS; p++) begin
+      query_traffic(p, 2, "window_query");
+    end
+    check_all_counters("counters");
+  endtask
+
+  // minimum resets in every apb_clk cycle of one access
+
+  task automatic test_reset_sweep();
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [31:0] previous;
+    bit slverr;
+    bit completed;
+    bit core_reset;
+    bit apb_reset;
+    int length;
+    longint started;
+
+    // the first reset starts from whatever state the simulator chose
+    start_up(40.0, 40.0);
+    reg_write(ADDR_PROF_TARGET, 32'h1234);
+    previous = 32'h1234;
+
+    // length of one access in apb_clk cycles
+    started = cycle;
+    reg_read(ADDR_PROF_TARGET, value);
+    length = int'((cycle - started) * longint'(period_ns * 1000.0) / 10000) + 1;
+    check(value == previous, "register_readback", $sformatf("staging target %08h, expected %08h", value, previous));
+    $display("reset_sweep: one access takes about %0d apb_clk cycles", length);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      core_reset = variant != 1;
+      apb_reset = variant != 0;
+      for (int k = 0; k <= length + 1; k++) begin
+        written = {8'd0, 4'(variant), 8'(k), 12'h5A5};
+        @(posedge apb_clk);
+        fork
+          apb_access(1'b1, ADDR_PROF_TARGET, written, value, slverr, completed);
+          begin
+            repeat (k + 1) @(posedge apb_clk);
+            #(2.3 + 0.7 * real'(k % 4));
+            if (core_reset) begin
+              rst_n = 1'b0;
+            end
+            if (apb_reset) begin
+              apb_rst_n = 1'b0;
+            end
+            #(40.0);
+            rst_n = 1'b1;
+            apb_rst_n = 1'b1;
+          end
+        join
+        if (core_reset) begin
+          for (int p = 0; p < PORTS; p++) begin
+            scheduler[p].reset_traffic();
+            scheduler[p].push(make_event(KIND_BACKLOG, p, '0, 0));
+          end
+          for (int i = 0; i < PROFILES; i++) begin
+            top_profile[i] = '0;
+          end
+          data_cache_valid = 1'b0;
+        end
+        if (!apb_reset) begin
+          check(completed, "reset_sweep_access", $sformatf("variant %0d cycle %0d: access hung across the core reset", variant, k));
+        end
+
+        // access in the first cycle after the reset ends
+        apb_access(1'b0, ADDR_ID, '0, value, slverr, completed);
+        check(completed, "reset_sweep_first_access", $sformatf("variant %0d cycle %0d: no completion", variant, k));
+        if (slverr) begin
+          check(core_reset, "reset_sweep_first_access", $sformatf("variant %0d cycle %0d: slverr after an APB reset", variant, k));
+          apb_access(1'b0, ADDR_ID, '0, value, slverr, completed);
+          check(completed && !slverr, "reset_sweep_first_access",
+                $sformatf("variant %0d cycle %0d: second access after the reset failed", variant, k));
+        end
+        check(value == ID_VALUE, "reset_sweep_first_access", $sformatf("variant %0d cycle %0d: ID %08h", variant, k, value));
+
+        // the interrupted write took effect or not, and nothing else
+        reg_read(ADDR_PROF_TARGET, value);
+        if (!core_reset) begin
+          check(value == previous || value == written, "reset_sweep_register",
+                $sformatf("variant %0d cycle %0d: staging target %08h, expected %08h or %08h", variant, k, value, previous, written));
+        end
+        previous = value;
+        if (core_reset) begin
+          wait_live();
+          expect_read(ADDR_PROFILE, 32'd0, "reset_sweep_profiles");
+          expect_read(ADDR_IRQ_STATUS, 32'd0, "reset_sweep_irq");
+        end
+        if (k == length / 2 || k == 0) begin
+          query(k % PORTS, k, "reset_sweep_query");
+          check_counters(k % PORTS, "reset_sweep_counters");
+        end
+      end
+      $display("reset_sweep: variant %0d (core %0b, apb %0b) done at %0t", variant, core_reset, apb_reset, $time);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, "reset_sweep_counters");
+    end
+  endtask
+  // error paths
+
+  // take `total` grants of a connection that the scheduler does not manage
+  task automatic collect_grants(input int p, input int conn, input int total, output bit [22:0] sequences [$]);
+    int waited;
+    int index;
+    waited = 0;
+    index = scheduler[p].grants.size();
+    sequences.delete();
+    while (sequences.size() < total && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      while (index < scheduler[p].grants.size()) begin
+        if (scheduler[p].grants[index].connection == conn) begin
+          sequences.push_back(scheduler[p].grants[index].sequence_number);
+        end
+        index++;
+      end
+    end
+    check(sequences.size() == total, "grant_collect", $sformatf("port %0d connection %0d: %0d of %0d grants", p, conn,
+                                                               sequences.size(), total));
+  endtask
+
+  task automatic errors_formats();
+    longint at;
+    event_t ev;
+    setup(0, 10, 0, packets(8), 1'b1, "setup");
+    ev = make_event(KIND_SEND, 10, 23'd5, 0);
+    ev.reserved = 20'h00001;
+    scheduler[0].push(ev);
+    ev = make_event(KIND_ACK, 10, 23'd5, 1);
+    ev.reserved = 20'h80000;
+    scheduler[0].push(ev);
+    ev = make_event(KIND_BACKLOG, 10, '0, 0);
+    ev.backlog_valid = 1'b1;
+    ev.backlog = 1'b1;
+    scheduler[0].push(ev);
+    ev = make_event(KIND_IDLE, 10, '0, 0);
+    ev.backlog = 1'b1;
+    scheduler[0].push(ev);
+    scheduler[0].push(make_event(KIND_SEND, 256, 23'd7, 0));
+    scheduler[0].push(make_event(KIND_ACK, 511, 23'd7, 1));
+    scheduler[0].push(make_event(KIND_BACKLOG, 200, '0, 0));
+    send_event(0, make_event(KIND_SEND, 201, 23'd9, 0), at);
+    wait_cycles(20);
+    check(model[0].count[STAT_DROPPED] == 8, "drop_formats", $sformatf("model dropped %0d of 8", model[0].count[STAT_DROPPED]));
+    query(0, 10, "drop_no_effect");
+    check_counters(0, "drop_counters");
+  endtask
+
+  // a dropped send must leave the ring entry of an earlier send alone
+  task automatic errors_dropped_send();
+    bit [22:0] sequences [$];
+    event_t ev;
+    longint at;
+    setup(1, 20, 12, packets(4), 1'b0, "setup");
+    send_event(1, make_event(KIND_BACKLOG, 20, '0, 0), at);
+    collect_grants(1, 20, 4, sequences);
+    send_event(1, make_event(KIND_IDLE, 20, '0, 0), at);
+    send_event(1, make_event(KIND_SEND, 20, sequences[0], 0), at);
+    wait_cycles(400);
+    ev = make_event(KIND_SEND, 20, sequences[0], 0);
+    ev.reserved = 20'h00400;
+    send_event(1, ev, at);
+    wait_cycles(400);
+    send_event(1, make_event(KIND_ACK, 20, sequences[0], 1), at);
+    send_event(1, make_event(KIND_IDLE, 20, '0, 3), at);
+    wait_cycles(20);
+    check(model[1].count[STAT_CUTS] == 1, "drop_ring", "model expected the round trip of the first send to cut");
+    query(1, 20, "drop_ring");
+    check_counters(1, "drop_counters");
+  endtask
+
+  task automatic errors_single();
+    longint at;
+    int bits [3] = '{17, 123, 127};
+    setup(2, 30, 0, packets(10), 1'b0, "setup");
+    foreach (bits[i]) begin
+      command(2, OP_INJECT, 30, 32'(bits[i]), "inject", STATUS_DONE);
+      send_event(2, make_event(KIND_IDLE, 30, '0, 0), at);
+      wait_cycles(12);
+    end
+    command(2, OP_INJECT, 30, 32'd40, "inject", STATUS_DONE);
+    query(2, 30, "corrected_by_query");
+    query(2, 30, "corrected_written_back");
+    check(model[2].count[STAT_CORRECTED] == 4, "corrected_count", "model expected four corrected errors");
+    check_counters(2, "error_counters");
+  endtask
+
+  // double error with a grant pending, then release
+  task automatic errors_double();
+    bit [22:0] sequences [$];
+    longint at;
+    setup(3, 40, 0, packets(4), 1'b0, "setup");
+    send_event(3, make_event(KIND_BACKLOG, 40, '0, 0), at);
+    collect_grants(3, 40, 4, sequences);
+    command(3, OP_INJECT, 40, 32'(5 | (64 << 7) | (1 << 14)), "inject", STATUS_DONE);
+
+    // a release of another connection in between must not hide the error from the next event
+    command(3, OP_RELEASE, 45, 0, "release_free", STATUS_DONE);
+    send_event(3, make_event(KIND_SEND, 40, sequences[0], 0), at);
+    wait_cycles(16);
+    check(model[3].count[STAT_UNCORRECTABLE] == 1, "uncorrectable", "model expected one uncorrectable error");
+    query(3, 40, "uncorrectable_closes");
+    command(3, OP_SETUP, 40, 0, "setup_after_uncorrectable", STATUS_REFUSED);
+    command(3, OP_RELEASE, 40, 0, "release_uncorrectable", STATUS_DONE);
+    query(3, 40, "release_uncorrectable");
+    setup(3, 40, 0, packets(4), 1'b1, "setup_after_release");
+
+    // a command that meets a double error is dropped, except a release
+    setup(3, 46, 0, packets(4), 1'b0, "setup");
+    setup(3, 47, 0, packets(4), 1'b0, "setup");
+    command(3, OP_INJECT, 46, 32'(9 | (100 << 7) | (1 << 14)), "inject", STATUS_DONE);
+    command(3, OP_INJECT, 47, 32'(120 | (33 << 7) | (1 << 14)), "inject", STATUS_DONE);
+    command(3, OP_QUERY, 46, 0, "command_uncorrectable", STATUS_UNCORRECTABLE);
+    query(3, 46, "command_uncorrectable");
+    command(3, OP_RELEASE, 47, 0, "release_uncorrectable_word", STATUS_DONE);
+    query(3, 47, "release_uncorrectable_word");
+    check(model[3].count[STAT_UNCORRECTABLE] == 2, "command_uncorrectable", "model expected two uncorrectable errors");
+    check_counters(3, "error_counters");
+  endtask
+
+  // refusals and a connection whose acknowledgments never come
+  task automatic errors_commands();
+    bit [22:0] sequences [$];
+    bit [1:0] status;
+    longint at;
+    setup(4, 50, 0, packets(8), 1'b0, "setup");
+    setup(4, 52, 0, packets(8), 1'b0, "setup");
+    run_command(4, OP_SETUP, 50, 32'(packets(8)), 32'd0, 1'b1, "setup_busy", status);
+    check(status == STATUS_REFUSED, "setup_busy", $sformatf("status %0d", status));
+    command(4, OP_TEARDOWN, 51, 0, "teardown_free", STATUS_REFUSED);
+    command(4, 4'd0, 50, 0, "bad_code", STATUS_REFUSED);
+    command(4, 4'd9, 50, 0, "bad_code", STATUS_REFUSED);
+    command(4, OP_PROFILE, 50, 0, "bad_code", STATUS_REFUSED);
+    command(4, OP_QUERY, 256, 0, "bad_connection", STATUS_REFUSED);
+    command(4, OP_TEARDOWN, 300, 0, "bad_connection", STATUS_REFUSED);
+    command(4, OP_RELEASE, 511, 0, "bad_connection", STATUS_REFUSED);
+
+    send_event(4, make_event(KIND_BACKLOG, 50, '0, 0), at);
+    collect_grants(4, 50, 3, sequences);
+    send_event(4, make_event(KIND_IDLE, 50, '0, 0), at);
+    foreach (sequences[i]) begin
+      send_event(4, make_event(KIND_SEND, 50, sequences[i], 0), at);
+    end
+    wait_cycles(30);
+    send_event(4, make_event(KIND_IDLE, 50, '0, 8), at);
+    wait_cycles(16);
+    command(4, OP_TEARDOWN, 50, 0, "teardown_stuck", STATUS_DONE);
+    command(4, OP_SETUP, 50, 0, "setup_stuck", STATUS_REFUSED);
+    run_command(4, OP_SETUP, 50, 32'(packets(8)), 32'd0, 1'b1, "setup_stuck", status);
+    check(status == STATUS_REFUSED, "setup_stuck", $sformatf("status %0d", status));
+    command(4, OP_RELEASE, 50, 0, "release_stuck", STATUS_DONE);
+
+    // events right after a release must not be taken for one
+    send_event(4, make_event(KIND_BACKLOG, 52, '0, 0), at);
+    collect_grants(4, 52, 2, sequences);
+    send_event(4, make_event(KIND_IDLE, 52, '0, 0), at);
+    send_event(4, make_event(KIND_SEND, 52, sequences[0], 0), at);
+    send_event(4, make_event(KIND_ACK, 52, sequences[0], 1), at);
+    send_event(4, make_event(KIND_SEND, 50, sequences[1], 0), at);
+    send_event(4, make_event(KIND_IDLE, 52, '0, 8), at);
+    wait_cycles(16);
+    query(4, 52, "events_after_release");
+    query(4, 50, "release_stuck");
+    run_command(4, OP_SETUP, 50, 32'(packets(8)), 32'd0, 1'b1, "setup_after_release", status);
+    check(status == STATUS_DONE, "setup_after_release", $sformatf("status %0d", status));
+    check_counters(4, "error_counters");
+  endtask
+
+  task automatic errors_registers();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    bit [11:0] unlisted [6] = '{12'h018, 12'h02C, 12'h044, 12'h064, 12'h300, 12'hFFC};
+    foreach (unlisted[i]) begin
+      apb_access(1'b0, unlisted[i], '0, value, slverr, completed);
+      check(completed && slverr, "unlisted_address", $sformatf("read of %03h: slverr %0b", unlisted[i], slverr));
+      apb_access(1'b1, unlisted[i], 32'hFFFF_FFFF, value, slverr, completed);
+      check(completed && slverr, "unlisted_address", $sformatf("write of %03h: slverr %0b", unlisted[i], slverr));
+    end
+    reg_write(ADDR_ID, 32'h1234_5678);
+    expect_read(ADDR_ID, ID_VALUE, "read_only");
+    reg_write(ADDR_PROFILE, 32'h1234);
+    check_profile_registers(0, "read_only");
+    expect_read(ADDR_CONTROL, 32'd0, "control_reads_zero");
+    reg_write(ADDR_IRQ_ENABLE, 32'h5);
+    expect_read(ADDR_IRQ_ENABLE, 32'h5, "irq_enable");
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] value;
+    start_up(100.0, 100.0);
+    standard_profiles();
+    commit_profile(12, make_profile(600, 32, 128, 128, packets(1), packets(64)), "profile_commit");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "irq_status");
+    errors_registers();
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    wait_cycles(40);
+    check(!apb_irq, "irq_clear", "apb_irq high after IRQ_STATUS was cleared");
+    fork
+      errors_formats();
+      errors_dropped_send();
+      errors_single();
+      errors_double();
+      errors_commands();
+    join
+
+    // interrupts: command done, uncorrectable and corrected errors
+    expect_read(ADDR_IRQ_STATUS, 32'h7, "irq_status");
+    expect_read(ADDR_IRQ_ENABLE, 32'h7, "irq_enable");
+    wait_cycles(40);
+    check(apb_irq, "irq_line", "apb_irq low with IRQ_STATUS and IRQ_ENABLE set");
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+    reg_write(ADDR_IRQ_STATUS, 32'h4);
+    wait_cycles(40);
+    check(!apb_irq, "irq_line", "apb_irq high with the enabled bit cleared");
+    expect_read(ADDR_IRQ_STATUS, 32'h3, "irq_write_one_clear");
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    wait_cycles(40);
+    check(apb_irq, "irq_line", "apb_irq low with the uncorrectable bit enabled");
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    wait_cycles(40);
+    check(!apb_irq, "irq_line", "apb_irq high after clearing");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "irq_write_one_clear");
+
+    // command done alone, from a completed command and from a refused commit
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    query(5, 0, "query");
+    expect_read(ADDR_IRQ_STATUS, 32'h1, "irq_command_done");
+    wait_cycles(40);
+    check(apb_irq, "irq_line", "apb_irq low after a command with its enable set");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    wait_cycles(40);
+    check(!apb_irq, "irq_line", "apb_irq high after clearing command done");
+    commit_profile(13, make_profile(500, 16, 16, 16, packets(30), packets(20)), "profile_order_refused");
+    expect_read(ADDR_IRQ_STATUS, 32'h1, "irq_commit_refused");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+
+    // counters clear
+    reg_write(ADDR_CONTROL, 32'h1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        model[p].count[k] = 0;
+      end
+    end
+    check_counters(3, "counter_clear");
+    reg_read(ADDR_STATUS, value);
+    check(value[3], "status_ready", "STATUS bit 3 low with every slice ready");
+  endtask
+
+  // configuration during full-rate traffic
+
+  // setup, then an event on the new connection in the first cycle that ev_ready is high again
+  task automatic setup_then_event(input int p, input int conn, input int profile_index);
+    bit [1:0] status;
+    longint first_ready;
+    scheduler[p].accepts.delete();
+    scheduler[p].log_accepts = 1'b1;
+    scheduler[p].manage(conn, 1, 6, 300, 500, 1'b0);
+    fork
+      run_command(p, OP_SETUP, conn, 32'(packets(20)), 32'(profile_index), 1'b1, "setup_in_traffic", status);
+      begin
+        wait_command_seen(p);
+        scheduler[p].push_first(make_event(KIND_BACKLOG, conn, '0, 0));
+        scheduler[p].active[conn] = 1'b1;
+      end
+    join
+    first_ready = ready_rise[p];
+    check(status == STATUS_DONE, "setup_in_traffic", $sformatf("port %0d connection %0d: status %0d", p, conn, status));
+    begin
+      bit found;
+      found = 1'b0;
+      foreach (scheduler[p].accepts[i]) begin
+        if (scheduler[p].accepts[i].ev.kind == KIND_BACKLOG && int'(scheduler[p].accepts[i].ev.connection) == conn && !found) begin
+          found = 1'b1;
+          check(scheduler[p].accepts[i].cycle == first_ready, "setup_next_cycle",
+                $sformatf("port %0d: event taken in cycle %0d, ev_ready rose in cycle %0d", p, scheduler[p].accepts[i].cycle,
+                          first_ready));
+        end
+      end
+      check(found, "setup_next_cycle", $sformatf("port %0d: event on the new connection never taken", p));
+    end
+    scheduler[p].log_accepts = 1'b0;
+  endtask
+
+  // a backlogged connection blocked on headroom gets a grant at most 11 cycles after an acknowledgment
+  task automatic ack_to_grant(input int p, input int conn, input bit after_command);
+    bit [22:0] sequences [$];
+    bit [22:0] fresh;
+    longint at;
+    longint granted_at;
+    int granted_connection;
+    bit [1:0] status;
+
+    // fill the window of 4 packets
+    send_event(p, make_event(KIND_BACKLOG, conn, '0, 0), at);
+    collect_grants(p, conn, 4, sequences);
+    foreach (sequences[i]) begin
+      send_event(p, make_event(KIND_SEND, conn, sequences[i], 0), at);
+    end
+    wait_cycles(30);
+    check(scheduler[p].grants_of(conn, at) == 0, "ack_to_grant", $sformatf("port %0d: grant with no headroom", p));
+
+    // The acknowledgment names a sequence far from the counter, so it gives no sample and the window stays put.
+    if (after_command) begin
+      fork
+        run_command(p, OP_QUERY, conn, '0, '0, 1'b1, "ack_to_grant_query", status);
+        begin
+          wait_command_seen(p);
+          send_event(p, make_event(KIND_ACK, conn, sequences[0] ^ 23'h40_0000, 1), at);
+        end
+      join
+    end else begin
+      send_event(p, make_event(KIND_ACK, conn, sequences[0] ^ 23'h40_0000, 1), at);
+      wait_cycles(16);
+    end
+    granted_connection = -1;
+    granted_at = -1;
+    foreach (scheduler[p].grants[i]) begin
+      if (scheduler[p].grants[i].cycle > at && granted_at < 0) begin
+        granted_connection = scheduler[p].grants[i].connection;
+        fresh = scheduler[p].grants[i].sequence_number;
+        granted_at = scheduler[p].grants[i].cycle;
+      end
+    end
+    check(granted_connection == conn && granted_at - at <= 11, "ack_to_grant",
+          $sformatf("port %0d: acknowledgment in cycle %0d, grant to %0d in cycle %0d", p, at, granted_connection, granted_at));
+
+    // empty the window again
+    send_event(p, make_event(KIND_IDLE, conn, '0, 0), at);
+    send_event(p, make_event(KIND_SEND, conn, fresh, 0), at);
+    for (int i = 1; i < 4; i++) begin
+      send_event(p, make_event(KIND_ACK, conn, sequences[i] ^ 23'h40_0000, 1), at);
+    end
+    send_event(p, make_event(KIND_ACK, conn, fresh ^ 23'h40_0000, 1), at);
+    wait_cycles(16);
+    send_event(p, make_event(KIND_IDLE, conn, '0, 8), at);
+  endtask
+
+  task automatic test_config();
+    bit [31:0] value;
+    longint earlier;
+    int conn;
+    start_up(100.0, 100.0);
+    standard_profiles();
+    for (int p = 0; p < 7; p++) begin
+      setup_traffic(p, 3, 1'b0);
+      start_traffic(p, 3);
+    end
+    setup(7, 77, 0, packets(4), 1'b1, "setup");
+    wait_cycles(800);
+
+    // queries of busy connections
+    for (int p = 0; p < 4; p++) begin
+      query(p, traffic_connection(p, p % 3), "query_in_traffic");
+    end
+
+    // setups with an event right behind them
+    for (int p = 0; p < 4; p++) begin
+      setup_then_event(p, 100 + p, p % 4);
+    end
+
+    // back-to-back commands on one port
+    for (int i = 0; i < 5; i++) begin
+      setup(2, 150 + i, 1, packets(10), 1'b1, "setup_burst");
+    end
+    query(2, traffic_connection(2, 0), "query_in_traffic");
+
+    // teardown with packets in flight, then setup again
+    conn = traffic_connection(1, 1);
+    scheduler[1].stop(conn, cycle);
+    wait_not_eligible(1, conn);
+    command(1, OP_TEARDOWN, conn, 0, "teardown_in_traffic", STATUS_DONE);
+    query(1, conn, "teardown_in_traffic");
+
+    // commit of an unused profile and a time read
+    commit_profile(9, make_profile(1000, 16, 32, 32, packets(1), packets(2000)), "profile_in_traffic");
+    check_profile_registers(9, "profile_in_traffic");
+    earlier = cycle;
+    reg_read(ADDR_TIME, value);
+    if (timebase.known(timebase.epoch)) begin
+      check(value[22:0] >= timebase.value(earlier - 40, timebase.epoch) && value[22:0] <= timebase.value(cycle + 40, timebase.epoch),
+            "time_read", $sformatf("TIME %0d outside %0d to %0d", value[22:0], timebase.value(earlier, timebase.epoch),
+                                   timebase.value(cycle, timebase.epoch)));
+    end
+
+    // picker response on a quiet port
+    ack_to_grant(7, 77, 1'b0);
+    ack_to_grant(7, 77, 1'b1);
+
+    wait_cycles(400);
+    stop_all();
+    for (int p = 0; p < 7; p++) begin
+      query_traffic(p, 3, "window_query");
+    end
+    for (int p = 0; p < 4; p++) begin
+      query(p, 100 + p, "window_query");
+    end
+    query(7, 77, "window_query");
+    setup(1, traffic_connection(1, 1), 2, packets(30), 1'b1, "setup_after_drain");
+    check_all_counters("counters");
+  endtask
+  // design-review findings
+
+  // R1 and R5: a lone connection with a large window
+  task automatic review_lone_connection();
+    int first;
+    longint start_at;
+    int every_cycle;
+    setup(0, 10, 4, packets(1000), 1'b1, "setup");
+    scheduler[0].manage(10, 3, 3, 280, 300, 1'b0);
+    scheduler[0].start(10, cycle);
+    first = scheduler[0].grants.size();
+    wait_cycles(260);
+    check(scheduler[0].grants.size() > first + 200, "r1_line_rate", "lone connection not granted");
+    start_at = scheduler[0].grants[first + 10].cycle;
+    every_cycle = 1;
+    for (int i = first + 10; i < first + 210; i++) begin
+      if (scheduler[0].grants[i].cycle != start_at + (i - first - 10)) begin
+        every_cycle = 0;
+      end
+    end
+    check(every_cycle == 1, "r1_line_rate", "lone connection with room not granted in every cycle");
+    wait_cycles(1200);
+    stop_port(0);
+    query(0, 10, "r5_window_growth");
+    $display("review: R1 and R5 done, window %0d/65536 packets after %0d acknowledgments", model[0].connection[10].window,
+             model[0].count[STAT_ACKS]);
+  endtask
+
+  // R2: grants only to backlogged connections; idle returns pending grants
+  task automatic review_idle_connections();
+    longint since;
+    longint at;
+    int other;
+    for (int conn = 20; conn < 28; conn++) begin
+      setup(1, conn, 0, packets(8), conn == 20, "setup");
+    end
+    scheduler[1].manage(20, 1, 4, 300, 400, 1'b0);
+    scheduler[1].manage(21, 1, 4, 300, 400, 1'b0);
+    since = cycle;
+    scheduler[1].start(20, cycle);
+    scheduler[1].start(21, cycle);
+    wait_cycles(700);
+    other = 0;
+    foreach (scheduler[1].grants[i]) begin
+      if (scheduler[1].grants[i].cycle >= since && !(scheduler[1].grants[i].connection inside {20, 21})) begin
+        other++;
+      end
+    end
+    check(other == 0, "r2_backlogged_only", $sformatf("%0d grants to connections without backlog", other));
+    send_event(1, make_event(KIND_BACKLOG, 22, '0, 0), at);
+    wait_cycles(40);
+    send_event(1, make_event(KIND_IDLE, 22, '0, 0), at);
+    wait_cycles(16);
+    send_event(1, make_event(KIND_IDLE, 22, '0, scheduler[1].granted_count[22]), at);
+    stop_port(1);
+    for (int conn = 20; conn < 24; conn++) begin
+      query(1, conn, "r2_pending_returned");
+      check(model[1].pending[conn] == 0, "r2_pending_returned", $sformatf("model pending %0d", model[1].pending[conn]));
+    end
+  endtask
+
+  // R15: profile rewrites under traffic, each event with the whole old or the whole new profile
+  task automatic review_profile_rewrite();
+    profile_t first_profile;
+    profile_t second_profile;
+    first_profile = make_profile(600, 40, 100, 80, packets(130), packets(250));
+    second_profile = make_profile(350, 100, 180, 120, packets(140), packets(240));
+    setup(1, 30, 6, packets(180), 1'b1, "setup");
+    scheduler[1].ready_mode = READY_SPARSE;
+    scheduler[1].sparse_period = 16;
+    for (int round = 0; round < 2; round++) begin
+      scheduler[1].manage(30, 1, 3, 250, 750, 1'b0);
+      scheduler[1].start(30, cycle);
+      wait_cycles(900);
+      commit_profile(6, (round == 0) ? second_profile : first_profile, "r15_profile_rewrite");
+      wait_cycles(300);
+      stop_port(1);
+      query(1, 30, "r15_whole_profile");
+    end
+    scheduler[1].ready_mode = READY_HIGH;
+  endtask
+
+  // R3: more packets outstanding than the ring holds
+  task automatic review_ring_overrun();
+    setup(2, 30, 5, packets(1500), 1'b1, "setup");
+    scheduler[2].manage(30, 1, 2, 900, 1000, 1'b0);
+    scheduler[2].start(30, cycle);
+    wait_cycles(2400);
+    stop_port(2);
+    query(2, 30, "r3_ring_overrun");
+    check(model[2].count[STAT_NO_SAMPLE] > 100 && model[2].count[STAT_NO_SAMPLE] < model[2].count[STAT_ACKS],
+          "r3_ring_overrun", $sformatf("model: %0d of %0d acknowledgments without a sample", model[2].count[STAT_NO_SAMPLE],
+                                       model[2].count[STAT_ACKS]));
+    check_counters(2, "r3_counters");
+  endtask
+
+  // R16: one long round trip on a quiet port
+  task automatic review_long_round_trip(input int wait_length);
+    bit [22:0] sequences [$];
+    longint at;
+    longint cuts;
+    setup(2, 33, 7, packets(50), 1'b1, "setup");
+    send_event(2, make_event(KIND_BACKLOG, 33, '0, 0), at);
+    collect_grants(2, 33, 8, sequences);
+    send_event(2, make_event(KIND_IDLE, 33, '0, 0), at);
+    wait_cycles(16);
+    send_event(2, make_event(KIND_SEND, 33, sequences[0], 0), at);
+    send_event(2, make_event(KIND_IDLE, 33, '0, scheduler[2].granted_count[33] - 1), at);
+    cuts = model[2].count[STAT_CUTS];
+    wait_cycles(wait_length);
+    send_event(2, make_event(KIND_ACK, 33, sequences[0], 1), at);
+    wait_cycles(16);
+    check(model[2].count[STAT_CUTS] == cuts + 1, "r16_long_round_trip", "model expected the long round trip to cut");
+    query(2, 33, "r16_long_round_trip");
+  endtask
+
+  // R7: gr_ready toggling, every sequence granted once
+  task automatic review_ready_toggle();
+    int first;
+    int errors;
+    setup(4, 50, 0, packets(200), 1'b1, "setup");
+    setup(4, 51, 0, packets(200), 1'b0, "setup");
+    scheduler[4].ready_mode = READY_TOGGLE;
+    scheduler[4].manage(50, 1, 3, 300, 500, 1'b0);
+    scheduler[4].manage(51, 1, 3, 300, 500, 1'b1);
+    first = scheduler[4].grants.size();
+    scheduler[4].start(50, cycle);
+    scheduler[4].start(51, cycle);
+    wait_cycles(1400);
+    stop_port(4);
+    errors = 0;
+    for (int i = first + 1; i < scheduler[4].grants.size(); i++) begin
+      if (scheduler[4].grants[i].sequence_number != scheduler[4].grants[i - 1].sequence_number + 23'd1) begin
+        errors++;
+      end
+    end
+    check(scheduler[4].grants.size() - first > 300 && errors == 0, "r7_ready_toggle",
+          $sformatf("%0d grants, %0d out of sequence", scheduler[4].grants.size() - first, errors));
+    scheduler[4].ready_mode = READY_HIGH;
+    query(4, 50, "window_query");
+    query(4, 51, "window_query");
+  endtask
+
+  // R10: teardown with packets in flight
+  task automatic review_teardown();
+    bit [22:0] sequences [$];
+    bit [1:0] status;
+    longint at;
+    setup(5, 60, 0, packets(10), 1'b1, "setup");
+    send_event(5, make_event(KIND_BACKLOG, 60, '0, 0), at);
+    collect_grants(5, 60, 10, sequences);
+    send_event(5, make_event(KIND_IDLE, 60, '0, 0), at);
+    foreach (sequences[i]) begin
+      send_event(5, make_event(KIND_SEND, 60, sequences[i], 0), at);
+    end
+    command(5, OP_TEARDOWN, 60, 0, "r10_teardown", STATUS_DONE);
+    query(5, 60, "r10_teardown");
+    run_command(5, OP_SETUP, 60, 32'(packets(16)), 32'd0, 1'b1, "r10_setup_refused", status);
+    check(status == STATUS_REFUSED, "r10_setup_refused", $sformatf("setup with packets in flight: status %0d", status));
+    for (int i = 0; i < 9; i++) begin
+      send_event(5, make_event(KIND_ACK, 60, sequences[i], 1), at);
+    end
+    run_command(5, OP_SETUP, 60, 32'(packets(16)), 32'd0, 1'b1, "r10_setup_refused", status);
+    check(status == STATUS_REFUSED, "r10_setup_refused", $sformatf("setup with one packet out: status %0d", status));
+    send_event(5, make_event(KIND_ACK, 60, sequences[9], 1), at);
+    wait_cycles(16);
+    query(5, 60, "r10_drained");
+    setup(5, 60, 0, packets(16), 1'b1, "r10_setup_after_drain");
+  endtask
+
+  // R11: floor and ceiling at their extremes
+  task automatic review_extremes();
+    bit [22:0] sequences [$];
+    longint at;
+    setup(6, 70, 8, 64'hFFF_0000, 1'b1, "setup");
+    setup(6, 71, 8, 64'h1_0000, 1'b1, "setup");
+    send_event(6, make_event(KIND_BACKLOG, 70, '0, 0), at);
+    collect_grants(6, 70, 2, sequences);
+    send_event(6, make_event(KIND_IDLE, 70, '0, 0), at);
+    send_event(6, make_event(KIND_SEND, 70, sequences[0], 0), at);
+    send_event(6, make_event(KIND_SEND, 70, sequences[1], 0), at);
+    wait_cycles(100);
+    send_event(6, make_event(KIND_ACK, 70, sequences[0], 255), at);
+    send_event(6, make_event(KIND_ACK, 70, sequences[1], 255), at);
+    send_event(6, make_event(KIND_BACKLOG, 71, '0, 0), at);
+    collect_grants(6, 71, 1, sequences);
+    send_event(6, make_event(KIND_SEND, 71, sequences[0], 0), at);
+    wait_cycles(700);
+    send_event(6, make_event(KIND_ACK, 71, sequences[0], 1), at);
+    send_event(6, make_event(KIND_IDLE, 71, '0, 0), at);
+    wait_cycles(20);
+    send_event(6, make_event(KIND_IDLE, 70, '0, 63), at);
+    wait_cycles(20);
+    check(model[6].connection[70].window == 64'hFFF_0000, "r11_ceiling", "model window left the ceiling");
+    check(model[6].connection[71].window == 64'h1_0000, "r11_floor", "model window left the floor");
+    query(6, 70, "r11_ceiling");
+    query(6, 71, "r11_floor");
+  endtask
+
+  // R14: round-robin order in one group
+  task automatic review_round_robin();
+    int members [5] = '{80, 81, 83, 90, 200};
+    int first;
+    int errors;
+    int position;
+    for (int i = 0; i < 5; i++) begin
+      setup(7, members[i], 3, packets(300), i == 0, "setup");
+      scheduler[7].manage(members[i], 1, 2, 400, 600, 1'b0);
+    end
+    for (int i = 0; i < 5; i++) begin
+      scheduler[7].start(members[i], cycle);
+    end
+    first = scheduler[7].grants.size();
+    wait_cycles(900);
+    errors = 0;
+    for (int i = first + 10; i < first + 60; i++) begin
+      position = 0;
+      for (int m = 0; m < 5; m++) begin
+        if (members[m] == scheduler[7].grants[i - 1].connection) begin
+          position = m;
+        end
+      end
+      if (scheduler[7].grants[i].connection != members[(position + 1) % 5]) begin
+        errors++;
+      end
+    end
+    check(errors == 0, "r14_round_robin", $sformatf("%0d grants out of round-robin order", errors));
+    stop_port(7);
+    for (int i = 0; i < 5; i++) begin
+      query(7, members[i], "window_query");
+    end
+  endtask
+
+  task automatic review_profiles();
+    standard_profiles();
+    commit_profile(4, make_profile(3000, 128, 64, 64, packets(1), packets(2000)), "profile_commit");
+    commit_profile(5, make_profile(100000, 16, 64, 64, packets(1), packets(2000)), "profile_commit");
+    commit_profile(6, make_profile(600, 40, 100, 80, packets(130), packets(250)), "profile_commit");
+    commit_profile(7, make_profile(15000, 16, 200, 200, packets(1), packets(100)), "profile_commit");
+    commit_profile(8, make_profile(500, 255, 255, 255, 64'h1_0000, 64'hFFF_0000), "profile_commit");
+    for (int i = 4; i < 9; i++) begin
+      check_profile_registers(i, "profile_registers");
+    end
+  endtask
+
+  task automatic test_review();
+    int long_wait;
+    long_wait = 20000;
+    void'($value$plusargs("long_rtt=%d", long_wait));
+    start_up(100.0, 100.0);
+    review_profiles();
+    fork
+      review_lone_connection();
+      begin
+        review_idle_connections();
+        review_profile_rewrite();
+      end
+      begin
+        review_ring_overrun();
+        review_long_round_trip(long_wait);
+      end
+      review_ready_toggle();
+      review_teardown();
+      review_extremes();
+      review_round_robin();
+    join
+    stop_all();
+    check_all_counters("counters");
+  endtask
+
+  // R4: a cut, a quiet spell longer than half the time base range, then congestion
+  task automatic test_review_time();
+    bit [22:0] sequences [$];
+    bit [22:0] fresh [$];
+    bit [31:0] value;
+    bit [31:0] loaded;
+    longint at;
+    longint earlier;
+    longint cuts;
+    start_up(100.0, 100.0);
+    commit_profile(9, make_profile(200, 32, 128, 128, packets(1), packets(100)), "profile_commit");
+    setup(3, 40, 9, packets(20), 1'b1, "setup");
+    setup(3, 41, 9, packets(20), 1'b1, "setup");
+
+    // connection 40 cuts and drains, 41 cuts and keeps one packet out
+    send_event(3, make_event(KIND_BACKLOG, 40, '0, 0), at);
+    send_event(3, make_event(KIND_BACKLOG, 41, '0, 0), at);
+    collect_grants(3, 40, 4, sequences);
+    collect_grants(3, 41, 2, fresh);
+    send_event(3, make_event(KIND_IDLE, 40, '0, 0), at);
+    send_event(3, make_event(KIND_IDLE, 41, '0, 0), at);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      send_event(3, make_event(KIND_SEND, 40, sequences[i], 0), at);
+    end
+    send_event(3, make_event(KIND_SEND, 41, fresh[0], 0), at);
+    send_event(3, make_event(KIND_SEND, 41, fresh[1], 0), at);
+    send_event(3, make_event(KIND_IDLE, 40, '0, 20), at);
+    send_event(3, make_event(KIND_IDLE, 41, '0, 20), at);
+    wait_cycles(400);
+    for (int i = 0; i < 4; i++) begin
+      send_event(3, make_event(KIND_ACK, 40, sequences[i], 1), at);
+    end
+    send_event(3, make_event(KIND_ACK, 41, fresh[0], 1), at);
+    wait_cycles(20);
+    check(model[3].count[STAT_CUTS] == 2, "r4_first_cut", $sformatf("model made %0d cuts", model[3].count[STAT_CUTS]));
+    check(!model[3].connection[40].cut_pending && model[3].connection[41].cut_pending, "r4_first_cut",
+          "model cut pending bits not as planned");
+    query(3, 40, "r4_first_cut");
+    query(3, 41, "r4_first_cut");
+
+    // load the time base 5/8 of its range ahead
+    earlier = cycle;
+    loaded = 32'(timebase.value(cycle, timebase.epoch) + 23'h50_0000);
+    reg_write(ADDR_TIME, loaded);
+    timebase.start_epoch(longint'(loaded) - (earlier + cycle) / 2);
+    reg_read(ADDR_TIME, value);
+    check(((value - loaded) & 32'h7F_FFFF) < 32'd400, "time_load", $sformatf("TIME %0d after loading %0d", value, loaded));
+
+    // congestion after the quiet spell: the first sample above target cuts
+    cuts = model[3].count[STAT_CUTS];
+    send_event(3, make_event(KIND_BACKLOG, 40, '0, 0), at);
+    send_event(3, make_event(KIND_BACKLOG, 41, '0, 0), at);
+    collect_grants(3, 40, 2, sequences);
+    collect_grants(3, 41, 2, fresh);
+    send_event(3, make_event(KIND_IDLE, 40, '0, 0), at);
+    send_event(3, make_event(KIND_IDLE, 41, '0, 0), at);
+    wait_cycles(20);
+    send_event(3, make_event(KIND_SEND, 40, sequences[0], 0), at);
+    send_event(3, make_event(KIND_SEND, 41, fresh[0], 0), at);
+    send_event(3, make_event(KIND_IDLE, 40, '0, 40), at);
+    send_event(3, make_event(KIND_IDLE, 41, '0, 40), at);
+    wait_cycles(400);
+    send_event(3, make_event(KIND_ACK, 40, sequences[0], 1), at);
+    send_event(3, make_event(KIND_ACK, 41, fresh[0], 1), at);
+    wait_cycles(20);
+    check(model[3].count[STAT_CUTS] == cuts + 2, "r4_cut_after_quiet", "model expected both connections to cut");
+    query(3, 40, "r4_cut_after_quiet");
+    query(3, 41, "r4_cut_after_quiet");
+    check_counters(3, "counters");
+  endtask
+
+  // further cases
+
+  // (a) 1,024 packets outstanding with sample strides of 1 and 2
+  task automatic stride_phase(output longint acks, output longint unsampled);
+    longint acks_before;
+    longint unsampled_before;
+    longint at;
+    bit [22:0] oldest;
+    int waited;
+
+    // grants at half rate leave room for one acknowledgment a cycle, so the window stays full
+    acks_before = model[0].count[STAT_ACKS];
+    unsampled_before = model[0].count[STAT_NO_SAMPLE];
+    oldest = model[0].next_sequence;
+    scheduler[0].ready_mode = READY_TOGGLE;
+    scheduler[0].start(100, cycle);
+    wait_cycles(2900);
+    acks = model[0].count[STAT_ACKS] - acks_before;
+    unsampled = model[0].count[STAT_NO_SAMPLE] - unsampled_before;
+
+    // Drain with cumulative acknowledgments of the oldest sequence, whose entry a later packet holds.
+    scheduler[0].stop(100, cycle);
+    scheduler[0].cancel_acks(100);
+    wait_cycles(40);
+    waited = 0;
+    while (model[0].connection[100].in_flight > 0 && waited < 20) begin
+      send_event(0, make_event(KIND_ACK, 100, oldest, 255), at);
+      wait_cycles(12);
+      waited++;
+    end
+    wait_port_quiet(0);
+    scheduler[0].ready_mode = READY_HIGH;
+  endtask
+
+  task automatic case_stride();
+    longint acks;
+    longint unsampled;
+    setup(0, 100, 10, packets(1024), 1'b1, "setup");
+    scheduler[0].manage(100, 1, 2, 2200, 2200, 1'b0);
+    stride_phase(acks, unsampled);
+    check(acks > 300 && unsampled == acks, "stride_one_no_samples",
+          $sformatf("model: %0d of %0d acknowledgments without a sample", unsampled, acks));
+    query(0, 100, "stride_one_no_samples");
+    check_counters(0, "stride_counters");
+
+    command(0, OP_PORT, 0, 32'd1, "port_control", STATUS_DONE);
+    stride_phase(acks, unsampled);
+    check(acks - unsampled > 100 && model[0].count[STAT_CUTS] > 0, "stride_two_samples",
+          $sformatf("model: %0d sampled acknowledgments, %0d cuts", acks - unsampled, model[0].count[STAT_CUTS]));
+    query(0, 100, "stride_two_samples");
+    check_counters(0, "stride_counters");
+  endtask
+
+  // (b) headroom 1: one grant until the send; pending never wraps
+  task automatic case_headroom();
+    bit [22:0] sequences [$];
+    longint at;
+    longint since;
+    setup(1, 110, 0, packets(1), 1'b1, "setup");
+    since = cycle;
+    send_event(1, make_event(KIND_BACKLOG, 110, '0, 0), at);
+    wait_cycles(60);
+    check(scheduler[1].grants_of(110, since) == 1, "headroom_one", $sformatf("%0d grants", scheduler[1].grants_of(110, since)));
+    send_event(1, make_event(KIND_SEND, 110, scheduler[1].grants[scheduler[1].grants.size() - 1].sequence_number, 0), at);
+    wait_cycles(60);
+    check(scheduler[1].grants_of(110, since) == 1, "headroom_one", "grant with the window full");
+    send_event(1, make_event(KIND_ACK, 110, scheduler[1].grants[scheduler[1].grants.size() - 1].sequence_number, 1), at);
+    wait_cycles(20);
+    check(scheduler[1].grants_of(110, since) >= 2, "headroom_one", "no grant after the acknowledgment");
+    send_event(1, make_event(KIND_IDLE, 110, '0, 1), at);
+
+    setup(1, 111, 0, packets(90), 1'b1, "setup");
+    since = cycle;
+    send_event(1, make_event(KIND_BACKLOG, 111, '0, 0), at);
+    wait_cycles(150);
+    check(scheduler[1].grants_of(111, since) == 63, "pending_no_wrap",
+          $sformatf("%0d grants with no send", scheduler[1].grants_of(111, since)));
+    query(1, 111, "pending_no_wrap");
+    send_event(1, make_event(KIND_IDLE, 111, '0, 63), at);
+    wait_cycles(20);
+    query(1, 111, "pending_no_wrap");
+  endtask
+
+  // (c) backlog carried in bits 21:20 of sends and acknowledgments
+  task automatic case_backlog_bits();
+    bit [22:0] sequences [$];
+    event_t ev;
+    longint at;
+    longint since;
+    setup(2, 120, 4, packets(40), 1'b1, "setup");
+    ev = make_event(KIND_ACK, 120, '0, 0);
+    ev.backlog_valid = 1'b1;
+    ev.backlog = 1'b1;
+    send_event(2, ev, at);
+    collect_grants(2, 120, 3, sequences);
+    ev = make_event(KIND_SEND, 120, sequences[0], 0);
+    ev.backlog_valid = 1'b1;
+    ev.backlog = 1'b0;
+    send_event(2, ev, at);
+    wait_cycles(12);
+    since = cycle;
+    wait_cycles(60);
+    check(scheduler[2].grants_of(120, since) == 0, "backlog_bits", "grants after a send cleared the backlog");
+    query(2, 120, "backlog_bits");
+    ev = make_event(KIND_ACK, 120, sequences[0], 1);
+    ev.backlog_valid = 1'b1;
+    ev.backlog = 1'b1;
+    send_event(2, ev, at);
+    wait_cycles(30);
+    check(scheduler[2].grants_of(120, since) > 0, "backlog_bits", "no grants after an acknowledgment set the backlog");
+    send_event(2, make_event(KIND_IDLE, 120, '0, 0), at);
+    wait_cycles(16);
+    send_event(2, make_event(KIND_IDLE, 120, '0, 63), at);
+    query(2, 120, "backlog_bits");
+  endtask
+
+  // (e) sends reported 40 cycles after their grants
+  task automatic case_late_sends();
+    int first;
+    longint start_at;
+    real rate;
+    setup(4, 140, 4, packets(1000), 1'b1, "setup");
+    scheduler[4].manage(140, 40, 40, 300, 320, 1'b0);
+    scheduler[4].start(140, cycle);
+    wait_cycles(800);
+    first = scheduler[4].grants.size();
+    start_at = cycle;
+    wait_cycles(2000);
+    rate = real'(scheduler[4].grants.size() - first) / real'(cycle - start_at);
+    $display("cases: connection with late sends granted %0.4f a cycle", rate);
+    check(rate >= 0.488, "late_sends_line_rate", $sformatf("%0.4f grants a cycle", rate));
+    stop_port(4);
+    query(4, 140, "late_sends_line_rate");
+  endtask
+
+  // (f) refused profiles and initial windows
+  task automatic case_refusals();
+    bit [1:0] status;
+    commit_profile(11, make_profile(500, 16, 16, 16, packets(1), 64'hFFF_0001), "profile_ceiling_refused");
+    commit_profile(11, make_profile(500, 16, 16, 16, 64'hFFFF, packets(10)), "profile_floor_refused");
+    commit_profile(11, make_profile(500, 16, 16, 16, packets(20), packets(10)), "profile_order_refused");
+    check_profile_registers(11, "profile_refused_unchanged");
+    run_command(5, OP_SETUP, 150, 32'hFFF_0001, 32'd0, 1'b1, "setup_window_refused", status);
+    run_command(5, OP_SETUP, 150, 32'h0_FFFF, 32'd0, 1'b1, "setup_window_refused", status);
+    run_command(5, OP_SETUP, 150, 32'(packets(10)), 32'd11, 1'b1, "setup_profile_refused", status);
+    run_command(5, OP_SETUP, 150, 32'hFFF_0000, 32'd0, 1'b1, "setup_window_top", status);
+    check(status == STATUS_DONE, "setup_window_top", "setup of 4095.0 refused");
+    query(5, 150, "setup_window_top");
+  endtask
+
+  task automatic test_cases();
+    start_up(100.0, 100.0);
+    standard_profiles();
+    commit_profile(4, make_profile(3000, 64, 64, 64, packets(1), packets(2000)), "profile_commit");
+    commit_profile(10, make_profile(300, 16, 128, 128, packets(1), packets(1024)), "profile_commit");
+    fork
+      case_stride();
+      case_headroom();
+      case_backlog_bits();
+      case_late_sends();
+      case_refusals();
+    join
+    stop_all();
+    check_all_counters("counters");
+  endtask
+
+  // test selection
+  initial begin
+    timebase = new();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p] = new(p, timebase);
+      scheduler[p] = new(p, 1);
+      port_live[p] = 1'b0;
+      reset_window[p] = 1'b1;
+      command_open[p] = 1'b0;
+      command_seen[p] = 1'b0;
+    end
+    for (int i = 0; i < PROFILES; i++) begin
+      top_profile[i] = '0;
+    end
+    cycle = 0;
+    reset_edges = 0;
+    core_release_cycle = 0;
+    commit_open = 1'b0;
+    data_cache_valid = 1'b0;
+    apb_lock = 1'b0;
+    command_lock = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_before[p] = 1'b0;
+      ready_rise[p] = 0;
+    end
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    ev_valid = '0;
+    gr_ready = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      ev_data[p] = '0;
+    end
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace_port = -1;
+    void'($value$plusargs("trace=%d", trace_port));
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p] = new(p, seed);
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": begin
+        watchdog_ns = 70000.0;
+        test_workload();
+      end
+      "resets": begin
+        watchdog_ns = 70000.0;
+        test_resets();
+      end
+      "reset_sweep": begin
+        watchdog_ns = 50000.0;
+        test_reset_sweep();
+      end
+      "errors": begin
+        watchdog_ns = 50000.0;
+        test_errors();
+      end
+      "config": begin
+        watchdog_ns = 80000.0;
+        test_config();
+      end
+      "review": begin
+        watchdog_ns = 110000.0;
+        test_review();
+      end
+      "review_time": begin
+        watchdog_ns = 20000.0;
+        test_review_time();
+      end
+      "cases": begin
+        watchdog_ns = 50000.0;
+        test_cases();
+      end
+      default: fail("test_select", $sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
