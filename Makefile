@@ -137,9 +137,9 @@ check-slice: place-slice
 	$(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/placed.def $(PNR) flow/check_floorplan.tcl
 
 # The check must fail on a layout with a pin moved off its edge
-test-check-slice:
+test-check-slice: place-slice
 	@mkdir -p $(SLICE_BUILD)/tests
-	@gunzip -c tests/cases/cce_slice_pin_moved.def.gz > $(SLICE_BUILD)/tests/pin_moved.def
+	@python3 tests/cases/move_pin.py $(SLICE_BUILD)/placed.def $(SLICE_BUILD)/tests/pin_moved.def ev_ready
 	@if $(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/tests/pin_moved.def $(PNR) flow/check_floorplan.tcl \
 	    > $(SLICE_BUILD)/tests/pin_moved.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed a moved pin"; exit 1; \
@@ -163,3 +163,41 @@ equiv-placed-slice: place-slice
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)
+
+# Power sources of both levels' IR-drop checks, from the top's power grid
+POWER_SOURCES = signoff/cce_slice.sources.toml signoff/cce_top.sources.toml
+.PHONY: power-sources
+power-sources: pdn-top
+	$(call stage,signoff/cce_slice.sources.toml,$(TOP_BUILD)/pdn.odb flow/power_sources.tcl $(TOP_CONFIG),$(TOP_PNR_ENV) \
+	  TOP_PDN_DB=$(TOP_BUILD)/pdn.odb SLICE_SOURCES=signoff/cce_slice.sources.toml TOP_SOURCES=signoff/cce_top.sources.toml \
+	  $(PNR) flow/power_sources.tcl,$(TOP_BUILD)/logs/power_sources.log)
+
+# Continuous integration, a target a step; .ci/run calls each and counts them
+CI_OUT = build/ci
+CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early ci-top-early
+.PHONY: ci $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+# Bench, coverage and mutants on the RTL
+ci-slice-function:
+	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(THREADS)
+
+ci-top-function:
+	signoff run signoff/cce_top.toml --only lock,design,bench --out $(CI_OUT)/top_function -j $(THREADS)
+
+# The slice through placement, held to its floorplan and scan targets
+ci-slice-place: place-slice check-slice test-check-slice
+
+ci-slice-equivalence: equiv-placed-slice
+
+# Constraints and taps of each level
+ci-slice-early: place-slice
+	signoff run signoff/cce_slice.toml --early $(SLICE_BUILD)/placed.def --out $(CI_OUT)/slice_early -j $(THREADS)
+
+ci-top-early: synth-top
+	signoff run signoff/cce_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early -j $(THREADS)
+
+.PHONY: print-ci-steps
+print-ci-steps:
+	@echo $(CI_STEPS)

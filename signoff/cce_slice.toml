@@ -1,5 +1,5 @@
 # Slice sign-off configuration
-include = "signoff/cce_slice.limits.toml"
+include = ["signoff/cce_slice.limits.toml", "signoff/cce_slice.sources.toml"]
 design = "designs/cce_slice.json"
 
 [[mode]]

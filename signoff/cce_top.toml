@@ -1,10 +1,10 @@
 # Top sign-off configuration
-include = "signoff/cce_top.limits.toml"
+include = ["signoff/cce_top.limits.toml", "signoff/cce_top.sources.toml"]
 design = "designs/cce_top.json"
 
-# The slice's views, early ones from its placed database until its routed views exist
+# The routed slice's views
 [vars]
-slice_views = "build/cce_top/early_views"
+slice_views = "build/cce_slice/views"
 
 [[mode]]
 name = "func"
@@ -36,12 +36,14 @@ output_ns = [0.0, 5.0]
 
 [files]
 synth = "build/cce_top/synth/cce_top.v"
-def = "build/cce_top/placed.def"
+def = "build/cce_top/final.def"
+gds = "build/cce_top/final.gds"
 
 [[macro]]
 name = "cce_slice"
 lef = "$slice_views/cce_slice.lef"
 lib = { slow = "$slice_views/cce_slice_slow.lib", typical = "$slice_views/cce_slice_typical.lib", fast = "$slice_views/cce_slice_fast.lib" }
+gds = "build/cce_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
