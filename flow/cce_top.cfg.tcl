@@ -23,6 +23,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
 # The core spacing is a whole number of rows, sites and M5 tracks, so that slices placed
 # on the joint grid of 0.432 um bring their pins onto the top's tracks.
 set slice_master cce_slice
+set slice_clock_pin clk
 set slice_regexp {^u_slice(\d+)$}
 set slice_columns 4
 set channel_max 12.0
@@ -68,12 +69,60 @@ set scan_band 2.16
 set scan_buffer BUFx2_ASAP7_75t_R
 
 # Placement
-# The regions hold the west block by module, and each port's counters by name.
+# The west region holds the west block and the port counters by module, and each port's
+# region the registers on its slice's pins. With the counters in the central channel, their
+# own wiring and their read words took the horizontal tracks that the buses to the slices
+# need, and global routing overflowed the channel.
 set west_cells {u_apb_slave.* u_access_port.* u_register_file.* u_command_sequencer.* u_profile_store.*
-                u_time_base.* u_core_reset_sync.* u_apb_reset_sync.*}
-set counter_cells {g_port\[%d\].u_port_counters.*}
+                u_time_base.* u_core_reset_sync.* u_apb_reset_sync.* {g_port\[*\].u_port_counters.*}}
+set group_fanout 16
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 20
+
+# Fast corner for hold, and the slice's model at each corner
+set fast_libs [concat $::env(FAST_LIBERTY) $::env(SLICE_FAST_LIBERTY)]
+set slice_models [dict create slow $::env(SLICE_LIBERTY) fast $::env(SLICE_FAST_LIBERTY)]
+
+# Clock tree
+# The trunk and the H to the slice clock pins are built by script, a repeater at most every
+# 70 um. The tree builder adds only the registers' tree, behind a tap at the middle of the
+# H, which is then delayed until the registers meet the slices' internal latency. SLVT
+# buffers keep the routed trunk well inside its 300 ps budget, which LVT ones reached with
+# 4 ps to spare.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_repeater_distance 70
+set clock_trunk_ndr clock_trunk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_ndr root_only
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set slice_clock_budget 300
+set insertion_limit 600
+set skew_limit 100
+set skew_plan 80
+
+# Repair behind the tree
+# The setup margin keeps room for routing and the late kit update.
+set repair_setup_margin 60
+set hold_margin 15
+
+# Routing
+# The central channel carries every bus between the west block and the slices and needs all
+# of its tracks, so the global router gets their full capacity.
+set routing_adjustment 0.0
+set congestion_iterations 100
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
+
+# Final netlist and parasitics
+set views $build/views
+set view_remove_cells {TAPCELL* FILLER* DECAP*}
+
+# Picture
+set picture_width 800

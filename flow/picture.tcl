@@ -1,11 +1,11 @@
-# Slice layout picture
+# Layout picture
 
 source $::env(FLOW_CONFIG)
 
 foreach lef $lefs { read_lef $lef }
 read_def $::env(DEF)
 
-# Show the SRAMs, the pins and the routed clock tree
+# Show the macros, the pins and the routed clock tree
 # Signal wires and cells are left out, because at this scale they only fill the die.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true

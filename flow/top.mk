@@ -7,34 +7,26 @@ TOP_FUNC_SDC = constraints/$(TOP)_func.sdc
 TOP_CONFIG = flow/$(TOP).cfg.tcl
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP).v
 
-# Early views of the placed slice, until its routed views exist
-EARLY_VIEWS = $(TOP_BUILD)/early_views
-EARLY_VIEW_LEF = $(EARLY_VIEWS)/$(SLICE).lef
-EARLY_VIEW_SLOW = $(EARLY_VIEWS)/$(SLICE)_slow.lib
-EARLY_VIEW_FAST = $(EARLY_VIEWS)/$(SLICE)_fast.lib
-EARLY_VIEW_TYPICAL = $(EARLY_VIEWS)/$(SLICE)_typical.lib
-EARLY_VIEW_FILES = $(SLICE_BUILD)/placed.odb $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/top_early_views.tcl $(PNR_FILES)
-EARLY_VIEW_ENV = $(SLICE_PNR_ENV) SLICE_DB=$(SLICE_BUILD)/placed.odb VIEW_DIR=$(EARLY_VIEWS)
+# The routed slice's views and layout, which views-slice and final-slice write
+SLICE_LEF = $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_SLOW_LIB = $(SLICE_VIEWS)/$(SLICE)_slow.lib
+SLICE_FAST_LIB = $(SLICE_VIEWS)/$(SLICE)_fast.lib
+SLICE_GDS = $(SLICE_BUILD)/final.gds
 
 TOP_SYNTH_ENV = DESIGN_TOP=$(TOP) SYNTH_DIR=$(TOP_BUILD)/synth SYNTH_SDC=$(TOP_FUNC_SDC) \
-  DESIGN_RTL="$(TOP_RTL)" MACRO_LIBERTY=$(EARLY_VIEW_SLOW) BLACKBOXES=$(SLICE)
+  DESIGN_RTL="$(TOP_RTL)" MACRO_LIBERTY=$(SLICE_SLOW_LIB) BLACKBOXES=$(SLICE)
 TOP_PNR_ENV = FLOW_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
-  SLICE_LEF=$(EARLY_VIEW_LEF) SLICE_LIBERTY=$(EARLY_VIEW_SLOW)
+  SLICE_LEF=$(SLICE_LEF) SLICE_LIBERTY=$(SLICE_SLOW_LIB) \
+  SLICE_FAST_LIBERTY=$(SLICE_FAST_LIB)
 
-.PHONY: early-views-top synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top \
-  check-top early-top equiv-top equiv-placed-top clean-top
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top \
+  cts-top route-top final-top picture-top check-top early-top equiv-top equiv-placed-top clean-top
 
 # $(call top_stage,OUTPUT,INPUT,SCRIPT)
-top_stage = $(call stage,$(TOP_BUILD)/$(1),$(2) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS) $(EARLY_VIEW_LEF) $(EARLY_VIEW_SLOW),$(TOP_PNR_ENV) $(PNR) flow/$(3).tcl,$(TOP_BUILD)/logs/$(3).log)
+top_stage = $(call stage,$(TOP_BUILD)/$(1),$(2) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS) $(SLICE_LEF) $(SLICE_SLOW_LIB),$(TOP_PNR_ENV) $(PNR) flow/$(3).tcl,$(TOP_BUILD)/logs/$(3).log)
 
-# One corner a session, so that the fast view keeps its own clock-to-output
-early-views-top: place-slice
-	$(call stage,$(EARLY_VIEW_SLOW),$(EARLY_VIEW_FILES) $(SLOW_LIBS),$(EARLY_VIEW_ENV) VIEW_CORNER=slow $(PNR) flow/top_early_views.tcl,$(TOP_BUILD)/logs/early_views_slow.log)
-	$(call stage,$(EARLY_VIEW_FAST),$(EARLY_VIEW_FILES) $(FAST_LIBS),$(EARLY_VIEW_ENV) VIEW_CORNER=fast $(PNR) flow/top_early_views.tcl,$(TOP_BUILD)/logs/early_views_fast.log)
-	$(call stage,$(EARLY_VIEW_TYPICAL),$(EARLY_VIEW_FILES) $(TYPICAL_LIBS),$(EARLY_VIEW_ENV) VIEW_CORNER=typical $(PNR) flow/top_early_views.tcl,$(TOP_BUILD)/logs/early_views_typical.log)
-
-synth-top: early-views-top
-	$(call stage,$(TOP_NETLIST),$(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_TOP_FILES) $(SLOW_LIBS) $(EARLY_VIEW_SLOW),$(TOP_SYNTH_ENV) $(SYNTH_TOP),$(TOP_BUILD)/logs/synth.log)
+synth-top: views-slice
+	$(call stage,$(TOP_NETLIST),$(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_TOP_FILES) $(SLOW_LIBS) $(SLICE_SLOW_LIB),$(TOP_SYNTH_ENV) $(SYNTH_TOP),$(TOP_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area\|^worst" $(TOP_BUILD)/synth/results.rpt || true
 
 floorplan-top: synth-top
@@ -56,6 +48,34 @@ stitch-top: global-place-top
 place-top: stitch-top
 	$(call top_stage,placed.def,$(TOP_BUILD)/stitch.odb,detail_place)
 	@cat $(TOP_BUILD)/reports/placed_summary.rpt
+
+# Figures of the clock tree across the hierarchy, used from the tree stage on
+TOP_FIGURES = flow/top_clock_figures.tcl
+
+cts-top: place-top
+	$(call top_stage,cts.odb,$(TOP_BUILD)/placed.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_cts)
+	@cat $(TOP_BUILD)/reports/cts_summary.rpt
+
+route-top: cts-top
+	$(call top_stage,routed.odb,$(TOP_BUILD)/cts.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_route)
+	@cat $(TOP_BUILD)/reports/routed_summary.rpt
+
+# Stream the final DEF with the kit's cells and the routed slice
+TOP_GDS_MERGE = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(TOP_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) $(SLICE_LEF) --reference-dir $(TOP_BUILD) && \
+  GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/final.def \
+    -rd in_files="$(KIT_GDS) $(SLICE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+    -rd out_file=$(TOP_BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+final-top: route-top
+	$(call top_stage,final.def,$(TOP_BUILD)/routed.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_final)
+	$(call stage,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(SLICE_GDS) $(SLICE_LEF) $(KIT_LEFS) $(KIT_GDS),$(TOP_GDS_MERGE),$(TOP_BUILD)/logs/gds.log)
+	@cat $(TOP_BUILD)/reports/final_summary.rpt
+
+# Draw the routed top for the README
+picture-top: final-top
+	$(call stage,$(TOP_BUILD)/layout.png,$(TOP_BUILD)/final.def $(TOP_CONFIG) flow/picture.tcl,$(TOP_PNR_ENV) DEF=$(TOP_BUILD)/final.def PICTURE=$(TOP_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(TOP_BUILD)/logs/picture.log)
+	cp $(TOP_BUILD)/layout.png runs/$(TOP)_layout.png
 
 # Hold the placed top to its floorplan and scan targets
 check-top: place-top

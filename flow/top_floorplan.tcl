@@ -92,8 +92,8 @@ dict for {index inst} $slices {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Mark the regions: the west block in the west region, and each port's counters and
-# registers in its half of the central channel, next to the slice's channel edge
+# Mark the regions: the west block in the west region, and the registers on each slice's
+# pins in its half of the central channel, next to the slice's channel edge
 # Global placement fills them after the scan swap and releases them when it is done.
 proc region {name x1 y1 x2 y2} {
   set block [ord::get_db_block]

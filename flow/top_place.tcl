@@ -47,20 +47,45 @@ proc slice_registers {slice} {
 
 # Fill the regions that the floorplan marked
 # The scan swap rebuilt every flop, so the groups are filled here, just ahead of global
-# placement: the west block by module name, and each port's counters by name together
-# with the registers on its slice's pins.
-set members [dict create west_block [matching $west_cells]]
+# placement: the west block by module name, and each port's region with the registers on
+# its slice's pins, which stay there where a module name also claims them.
+set owner {}
+foreach inst [matching $west_cells] { dict set owner $inst west_block }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   regexp $slice_regexp [plain [$inst getName]] -> index
-  dict set members port_$index [lsort -unique [concat [matching [list [format $counter_cells $index]]] \
-    [slice_registers $inst]]]
+  foreach register [slice_registers $inst] { dict set owner $register port_$index }
+}
+
+# Give each group the logic between its registers
+# Synthesis flattens the modules, so gates and buffers keep no module name, and the fences
+# would push the read muxes and counter adders out into the edge strips and the channels
+# between slices. A cell joins the group that most of its nets lead to, pass by pass, over
+# nets of few pins only, so that the broadcast buses decide nothing.
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $group_fanout} continue
+      foreach other [$net getITerms] {
+        if {[dict exists $owner [$other getInst]]} { dict incr votes [dict get $owner [$other getInst]] }
+      }
+    }
+    if {[dict size $votes]} { dict set joined $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] }
+  }
+  if {![dict size $joined]} break
+  set owner [dict merge $owner $joined]
+  puts "Pass $pass: [dict size $joined] cells joined a group"
 }
 foreach region [$block getRegions] {
-  set name [$region getName]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [dict get $members $name] { $group addInst $inst }
-  puts "Region $name: [llength [dict get $members $name]] cells"
+  odb::dbGroup_create $region [$region getName]
+}
+dict for {inst name} $owner { [$block findGroup $name] addInst $inst }
+foreach group [$block getGroups] {
+  puts "Region [$group getName]: [llength [$group getInsts]] cells"
 }
 
 # Place for timing and routability, each group in its region
