@@ -180,11 +180,14 @@ CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence
 ci: $(CI_STEPS)
 
 # Bench, coverage and mutants on the RTL
+# Bench runs and mutants spread over more cores than the layout's pinned count
+CI_JOBS ?= 14
+
 ci-slice-function:
-	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(THREADS)
+	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
 
 ci-top-function:
-	signoff run signoff/cce_top.toml --only lock,design,bench --out $(CI_OUT)/top_function -j $(THREADS)
+	signoff run signoff/cce_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
 
 # The slice through placement, held to its floorplan and scan targets
 ci-slice-place: place-slice check-slice test-check-slice
@@ -201,3 +204,17 @@ ci-top-early: synth-top
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
+
+# Sign-off of every level from RTL to GDS, then the project's own checks beside it.
+# Each part runs even when one before it fails, and the target fails if any did.
+SIGNOFF_PARTS = signoff-slice signoff-top check-flat-timing check-cells check-ir-sum check-scan check-xprop
+.PHONY: signoff $(filter signoff-%,$(SIGNOFF_PARTS))
+
+signoff:
+	$(MAKE) -k $(SIGNOFF_PARTS)
+
+signoff-slice: final-slice views-slice
+	signoff run signoff/$(SLICE).toml -j $(THREADS)
+
+signoff-top: final-top signoff-slice
+	signoff run signoff/$(TOP).toml -j $(THREADS)

@@ -420,6 +420,37 @@ clock pin and 250 ps from the slice clock pin to every flip-flop and SRAM
 clock pin, which is 550 ps of insertion delay against the limit of 600 ps,
 and 80 ps of skew across the hierarchy against the limit of 100 ps.
 
+Floorplan
+---------
+
+The slice's core follows from its synthesized netlist: the cell area with
+every flip-flop counted as its scan twin (6,906 um2), 4% for taps, port
+buffers and repair, and the six SRAMs (1,685 um2), over 54% utilization,
+which is 16,405 um2. At an aspect of 1.35 that is a core of 110.3 x 148.8 um
+and a die of 112.4 x 150.9 um. The SRAMs stand in two columns of three
+against the west and east core edges with their pins, all on M4 on one edge,
+facing the centre, so the west column is mirrored. The west column holds
+state bank 0 and ring 0, the east column state bank 1 and ring 1, each ring
+SRAM at the column's north end, and every SRAM sits at a height that puts its
+pins on M4 tracks. The columns are derived from ``CONNECTIONS`` (two state
+SRAMs for every 128 connections). Event, grant and scan pins are on the north
+(port) edge, and the ``cfg_``, ``rsp_``, ``time_``, ``stat_``, reset, scan
+enable and clock pins on the south (channel) edge, the clock at its middle.
+Signals use M1 to M5. The grid has M1 and M2 rails and M5 and M6 straps, and
+the slice's supply pins are its M6 straps.
+
+The top's die follows from the slice: four slices and three channels of
+12.0 um across, a west region of 30.2 um and the core margin make 520.2 um,
+and two slices, a 11.9 um channel and two edge strips of 7.0 um for the port
+buffers make 332.1 um. Slices 0 to 3 form the north row and 4 to 7 the south
+row, west to east, the south row mirrored about the x axis so that every
+port edge faces its die edge. The west region holds the APB slave, the
+register file, the time base and the 64 counters, whose read path then stays
+local. The central channel holds the configuration and response registers
+and the clock trunk. The top routes signals on M1 to M7, and its M8 and M9
+mesh reaches every M6 strap of every slice through via stacks, four times
+closer over the SRAM columns.
+
 Sizes
 -----
 

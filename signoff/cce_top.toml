@@ -80,3 +80,8 @@ reason = "held while the acknowledge is high, and taken only after the acknowled
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits select nothing"
