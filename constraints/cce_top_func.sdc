@@ -35,10 +35,10 @@ set_input_delay {*}$core_outside -min 0 $port_inputs
 set port_outputs [get_ports {ev*_ready gr*_valid gr*_data[*]}]
 set_output_delay {*}$core_outside -max 500 $port_outputs
 
-# Hold the grant and ready outputs 165 ps past the mean arrival, because the port engines
-# capture them through their own 600 ps trees, about 145 ps after this block's registers
-# at the slow corner (flat port check: -15 ps slow, -36 ps fast with a minimum of 0).
-set_output_delay {*}$core_outside -min -165 $port_outputs
+# Hold the grant and ready outputs 50 ps past the mean arrival, because the port engines
+# capture them through their own 600 ps trees. The tree's root delay brings the mean
+# arrival to about 570 ps at the slow corner, so the engines capture about 30 ps later.
+set_output_delay {*}$core_outside -min -50 $port_outputs
 
 # Scan chain ends, on the budgets of the ports beside them
 # Chain 34 shifts through the APB domain, so its ends count from apb_clk.

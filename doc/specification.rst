@@ -420,6 +420,13 @@ clock pin and 250 ps from the slice clock pin to every flip-flop and SRAM
 clock pin, which is 550 ps of insertion delay against the limit of 600 ps,
 and 80 ps of skew across the hierarchy against the limit of 100 ps.
 
+The port engines launch and capture the event and grant interfaces through
+their own trees of 600 ps at the slow corner. A block whose registers see the
+clock earlier loses the difference from every input's budget, so delay
+buffers between the top's clock pin and the root of its tree bring the latest
+sink to about 585 ps at the slow corner. They move every sink alike, leave
+the skew as it is, and are not counted against the trunk's 300 ps.
+
 Floorplan
 ---------
 

@@ -100,6 +100,8 @@ set clock_trunk_ndr clock_trunk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_ndr root_only
 set clock_delay_buffer BUFx4_ASAP7_75t_R
+# Latest sink at the slow corner that the root delay aims under, 15 ps below the limit
+set root_delay_target 585.0
 set slice_clock_budget 300
 set insertion_limit 600
 set skew_limit 100

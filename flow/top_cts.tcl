@@ -154,11 +154,38 @@ puts [format "%d delay buffers of %.1f ps, registers at %.1f ps" [llength $delay
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the whole tree at its root until its latest sink nears the insertion limit
+# The port engines launch and capture the port interfaces through 600 ps trees, so a block
+# whose registers see the clock 150 ps earlier loses that much of every input's budget
+# (flat port check: -34 ps on gr5_ready). Buffers between the clock pin and the root
+# buffer move every sink alike and leave the skew as it is.
+set figures [report_tree $reports/cts_tree_before_root_delay.rpt]
+set trunk_figures $figures
+set root_delays {}
+set root_step 0.0
+set latest [dict get $figures slow insertion]
+while {$latest + $root_step < $root_delay_target} {
+  if {[llength $root_delays] == 20} { error "the tree still ends at $latest ps behind 20 root delay buffers" }
+  lappend root_delays [insert_buffer -net [[$block findBTerm $core_clock] getNet] -buffer_cell $clock_delay_buffer \
+    -location [list $root_x $trunk_y] -buffer_name clock_root_delay_ -net_name clock_root_delayed_]
+  estimate_parasitics -placement
+  set figures [report_tree $reports/cts_tree_before_repair.rpt]
+  set root_step [expr {([dict get $figures slow insertion] - $latest) / 1.0}]
+  set latest [dict get $figures slow insertion]
+}
+foreach buffer $root_delays { set_dont_touch $buffer }
+puts [format "%d root delay buffers, latest sink at %.1f ps" [llength $root_delays] $latest]
+detailed_placement
+estimate_parasitics -placement
+
 # Stop on a tree over its budgets
 set figures [report_tree $reports/cts_tree_before_repair.rpt]
 set slow [dict get $figures slow]
-if {[dict get $slow slice_pins] > $slice_clock_budget} {
-  error "the clock reaches a slice at [dict get $slow slice_pins] ps, over $slice_clock_budget ps"
+# The trunk and the H are held to their budget without the root delay, which serves only to
+# meet the port engines' trees.
+set trunk_slow [dict get $trunk_figures slow]
+if {[dict get $trunk_slow slice_pins] > $slice_clock_budget} {
+  error "the trunk reaches a slice at [dict get $trunk_slow slice_pins] ps, over $slice_clock_budget ps"
 }
 if {[dict get $slow insertion] > $insertion_limit} { error "insertion delay [dict get $slow insertion] ps, over $insertion_limit ps" }
 dict for {corner values} $figures {
