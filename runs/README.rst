@@ -19,6 +19,7 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 7    slice  trial grid, not kept       none      n/a     n/a  n/a     0         n/a    n/a         06
 8    top    global route, failed       none      n/a     n/a  n/a     26 edges  n/a    n/a         06
 9    top    routed, root delay         abbcd3b   +66.5   0    +13.3   0         0      n/a         07
+10   both   RTL freeze                 287a310   n/a     n/a  n/a     n/a       n/a    n/a         08
 ===  =====  =========================  ========  ======  ===  ======  ========  =====  ==========  ================
 
 Not yet run: the late kit update's ECO and its dry run.
