@@ -10,30 +10,30 @@ clock where both are high.
 Top ports
 ---------
 
-================================  =====  =========  ==========================================
-Port                              Dir    Clock      Meaning
-================================  =====  =========  ==========================================
-``clk``                           in               core clock, 800 MHz
-``rst_n``                         in     async     core reset, active low
-``apb_clk``                       in               APB clock, 100 MHz
-``apb_rst_n``                     in     async     APB reset, active low
-``apb_sel``                       in     apb_clk    APB select
-``apb_enable``                    in     apb_clk    APB access phase
-``apb_write``                     in     apb_clk    1 for a write
-``apb_addr[11:0]``                in     apb_clk    byte address, bits 1:0 ignored
-``apb_wdata[31:0]``               in     apb_clk    write data
-``apb_rdata[31:0]``               out    apb_clk    read data, valid with ``apb_ready``
-``apb_ready``                     out    apb_clk    access complete
-``apb_slverr``                    out    apb_clk    access failed, with ``apb_ready``
-``apb_irq``                       out    apb_clk    interrupt, level, active high
-``evP_valid``, ``evP_data[63:0]``  in     clk        event from port P's scheduler (P = 0 to 7)
-``evP_ready``                     out    clk        slice P accepts an event
-``grP_valid``, ``grP_data[31:0]``  out    clk        grant to port P's scheduler
-``grP_ready``                     in     clk        scheduler takes the grant
-``scan_en``                       in     clk        scan shift enable, 0 in functional mode
-``scan_in[34:0]``                 in     clk        scan chain inputs
-``scan_out[34:0]``                out    clk        scan chain outputs, 0 in the RTL
-================================  =====  =========  ==========================================
+======================================  =====  =========  ==========================================
+Port                                    Dir    Clock      Meaning
+======================================  =====  =========  ==========================================
+``clk``                                 in               core clock, 800 MHz
+``rst_n``                               in     async      core reset, active low
+``apb_clk``                             in               APB clock, 100 MHz
+``apb_rst_n``                           in     async      APB reset, active low
+``apb_sel``                             in     apb_clk    APB select
+``apb_enable``                          in     apb_clk    APB access phase
+``apb_write``                           in     apb_clk    1 for a write
+``apb_addr[11:0]``                      in     apb_clk    byte address, bits 1:0 ignored
+``apb_wdata[31:0]``                     in     apb_clk    write data
+``apb_rdata[31:0]``                     out    apb_clk    read data, valid with ``apb_ready``
+``apb_ready``                           out    apb_clk    access complete
+``apb_slverr``                          out    apb_clk    access failed, with ``apb_ready``
+``apb_irq``                             out    apb_clk    interrupt, level, active high
+``evP_valid``, ``evP_data[63:0]``       in     clk        event from port P's scheduler (P = 0 to 7)
+``evP_ready``                           out    clk        slice P accepts an event
+``grP_valid``, ``grP_data[31:0]``       out    clk        grant to port P's scheduler
+``grP_ready``                           in     clk        scheduler takes the grant
+``scan_en``                             in     clk        scan shift enable, 0 in functional mode
+``scan_in[34:0]``                       in     clk        scan chain inputs
+``scan_out[34:0]``                      out    clk        scan chain outputs, 0 in the RTL
+======================================  =====  =========  ==========================================
 
 Event and grant ports of port P connect straight to slice P's ``ev_`` and
 ``gr_`` ports. Chains 4P to 4P+3 run through slice P, chains 32 to 34 through

@@ -58,19 +58,19 @@ Event
 
 An event is 64 bits on ``ev_data``.
 
-========  ============  =====================================================
-Bits      Field         Meaning
-========  ============  =====================================================
-63:62     kind          0 send, 1 acknowledgment, 2 backlog, 3 idle
-61:53     connection    0 to ``CONNECTIONS`` - 1
-52:30     sequence      send and acknowledgment: the packet's sequence
-29:22     count         acknowledgment: packets acknowledged; idle: grants
-                        returned unused; zero otherwise
-21        backlog valid send and acknowledgment only: bit 20 is a backlog
-                        update for the event's connection
-20        backlog       the new backlog state when bit 21 is set
-19:0      reserved      must be zero
-========  ============  =====================================================
+========  ===============  =====================================================
+Bits      Field            Meaning
+========  ===============  =====================================================
+63:62     kind             0 send, 1 acknowledgment, 2 backlog, 3 idle
+61:53     connection       0 to ``CONNECTIONS`` - 1
+52:30     sequence         send and acknowledgment: the packet's sequence
+29:22     count            acknowledgment: packets acknowledged; idle: grants
+                           returned unused; zero otherwise
+21        backlog valid    send and acknowledgment only: bit 20 is a backlog
+                           update for the event's connection
+20        backlog          the new backlog state when bit 21 is set
+19:0      reserved         must be zero
+========  ===============  =====================================================
 
 A backlog event marks the connection as having packets waiting. An idle
 event marks it as having none, and returns ``count`` grants that the
