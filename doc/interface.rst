@@ -13,9 +13,9 @@ Top ports
 ======================================  =====  =========  ==========================================
 Port                                    Dir    Clock      Meaning
 ======================================  =====  =========  ==========================================
-``clk``                                 in               core clock, 800 MHz
+``clk``                                 in                core clock, 800 MHz
 ``rst_n``                               in     async      core reset, active low
-``apb_clk``                             in               APB clock, 100 MHz
+``apb_clk``                             in                APB clock, 100 MHz
 ``apb_rst_n``                           in     async      APB reset, active low
 ``apb_sel``                             in     apb_clk    APB select
 ``apb_enable``                          in     apb_clk    APB access phase
