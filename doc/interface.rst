@@ -77,14 +77,14 @@ Command codes on ``cfg_op``: 1 setup, 2 teardown, 3 release, 4 query,
 5 inject, 6 profile write, 7 port control. Other codes, and a connection of
 ``CONNECTIONS`` or above, are refused with no effect.
 
-===========  ====================================================================
-Command      ``cfg_data``
-===========  ====================================================================
-setup        bits 27:0 initial window (12.16), bits 31:28 profile
-inject       bits 6:0 first bit, bits 13:7 second bit, bit 14 invert both
-profile      the profile (104 bits), for profile ``cfg_addr[3:0]``
-port control bits 1:0 sample stride k
-===========  ====================================================================
+=============  ====================================================================
+Command        ``cfg_data``
+=============  ====================================================================
+setup          bits 27:0 initial window (12.16), bits 31:28 profile
+inject         bits 6:0 first bit, bits 13:7 second bit, bit 14 invert both
+profile        the profile (104 bits), for profile ``cfg_addr[3:0]``
+port control   bits 1:0 sample stride k
+=============  ====================================================================
 
 Response beats:
 
