@@ -29,7 +29,9 @@ the RTL sets none. For example::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cce_tb -f files.f
     obj_dir/Vcce_tb +test=workload
-    poppy sim -f files.f --top cce_tb --seed 1 --timescale 1ns/1ps +test=workload
+
+The project's simulator runs the same files; its command line is in
+``tools/``.
 
 ==============  ==============================================================
 Plusarg         Effect
@@ -44,7 +46,7 @@ The traffic comes from the bench's own xorshift generator, so you see the same
 sequence in every simulator. The bench assumes no register value before the
 first reset, so every run also passes from a random start state (Verilator
 built with ``--x-initial unique`` and run with ``+verilator+rand+reset+2``, or
-Poppy with ``--two-state=random:N --two-state-module cce_top``).
+the project's simulator with a random two-state start).
 
 How the bench judges
 --------------------
