@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second reading of the
 plan found six more cases (S1 to S6). Every finding that held is below, with
 the fix that the specification now carries and the test or run that covers
-it. Runs are the testbench's plusargs runs (doc/verification.rst); layout runs
+it. Runs are the testbench's plusargs runs (Sandfly-CCE verification, Runs); layout runs
 are recorded in runs/.
 
 Serious
@@ -91,7 +91,8 @@ Serious
        from the top's vias to a column was counted at neither level.
      - 0.6% slice, 1.9% top; M8 and M9 densest over the SRAM columns; the
        slice's drop measured from the top's via sites.
-     - Not yet run: sign-off IR drop at both levels.
+     - Sign-off IR drop at both levels with these sources (runs, IR drop
+       record): top 0.58%, sum 1.22%; the slice's 0.74% is still open.
    * - R13
      - A path with an SLVT drive-1 flop and two AOI22 cells loses 52 to 71 ps
        after the kit update.
@@ -132,11 +133,13 @@ Minor
      - The SRAM has one typical view and a 50 ps hold; 96 SRAM clock pins.
      - Hold buffers and clock pins budgeted; SRAM figures marked as
        estimates.
-     - Not yet run: hold at the fast corner after routing.
+     - Hold at the fast corner after routing: +10.8 ps slice, +12.4 ps top
+       (sign-off).
    * - R19
      - A fixed 600 ps external clock broke output hold at the fast corner.
      - The port engines' virtual clock takes their tree delay at each corner.
-     - Not yet run: the flat-timing port check at both corners.
+     - The flat-timing port check at both corners (runs, port engines
+       record): it found the gap, and passes since the root delay.
 
 Second reading
 --------------

@@ -3,7 +3,7 @@ Sandfly-CCE interface
 
 This is what you see at the ports and registers of ``cce_top`` and
 ``cce_slice``. Formats of events, grants, state words and profiles, and the
-window arithmetic, are given in the specification (doc/specification.rst).
+window arithmetic, are given in the Sandfly-CCE specification.
 Every handshake is valid/ready: a transfer takes place at a rising edge of its
 clock where both are high.
 

@@ -13,7 +13,7 @@ The engine is built in ASAP7 at 800 MHz as two levels. The slice
 placed eight times (``u_slice0`` to ``u_slice7``). The top ``cce_top`` holds the
 slices, the APB register file, the time base and the per-port counters. Ports
 and registers are listed in the interface description
-(doc/interface.rst). This document gives the function, the arithmetic that the
+(Sandfly-CCE interface). This document gives the function, the arithmetic that the
 reference model computes bit for bit, the pipeline, the resets, the clocking
 and the floorplan.
 
@@ -319,7 +319,7 @@ or whose peer has failed. Software must first make sure that the scheduler
 reports no more events for that connection, because events for a free
 connection are dropped. Query returns the state word and picker fields.
 Inject rewrites the stored word with one or two bits inverted (see
-interface.rst), for testing the error path.
+the Sandfly-CCE interface), for testing the error path.
 
 A configuration command reaches the slice on the ``cfg_`` bus. The slice
 holds ``ev_ready`` low from the cycle after it receives the command. The
