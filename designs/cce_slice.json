@@ -60,7 +60,9 @@
       "+test=config",
       "+test=review",
       "+test=review_time",
-      "+test=cases"
+      "+test=cases",
+      "+test=connections",
+      "+test=profiles"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

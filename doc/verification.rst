@@ -101,7 +101,8 @@ Runs
 ----
 
 Simulated and wall times are from Verilator on one core of the project's
-machine, about 15 s for all eight runs.
+machine, about 15 s for the first eight runs. The sign-off bench check took
+24 s for all ten.
 
 ===============  =============================================================  ========  ======
 Run              What it does                                                   Sim time  Wall
@@ -127,6 +128,15 @@ Run              What it does                                                   
                  each, side by side
 ``review_time``  R4: cuts, a TIME load of 5/8 of the range, then congestion     6 us      0.3 s
 ``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.2 s
+``connections``  every connection number set up on some port with a window of   n/a       n/a
+                 64 packets and backlog, so every pending count climbs to 63
+                 and the round robin visits every connection; releases, setups
+                 again, idle events that return more grants than are pending,
+                 small windows with a sparse ``gr_ready``
+``profiles``     all 16 profiles committed with their own values and used,      n/a       n/a
+                 profile 15 first and kept running while the others are
+                 rewritten; acknowledgments right behind their sends and long
+                 round trips
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted

@@ -1034,8 +1034,9 @@ package cce_model_pkg;
       response_ready = 1'b1;
     endfunction
 
-    // Check a response. The pending count may move while the command is in flight.
-    function void check_response(bit [31:0] seen [5], string name);
+    // Check a response. The pending count may move while the command is in flight. Beats left out of
+    // `read_beats` were not read and are not compared.
+    function void check_response(bit [31:0] seen [5], string name, bit [4:0] read_beats = 5'b11111);
       bit [31:0] expected [5];
       int pending_seen;
       bit match;
@@ -1059,7 +1060,7 @@ package cce_model_pkg;
           expected[4][22:0] = timebase.value(response_cut_cycle, response_cut_epoch);
         end
         for (int i = 0; i < 5; i++) begin
-          check(seen[i] == expected[i], name,
+          check(seen[i] == expected[i] || !read_beats[i], name,
                 $sformatf("port %0d connection %0d beat %0d: expected %08h, seen %08h", port, response_connection, i,
                           expected[i], seen[i]));
         end
@@ -1075,8 +1076,8 @@ package cce_model_pkg;
                        pending_seen, headroom[response_connection]);
         match = 1'b1;
         for (int i = 0; i < 5; i++) begin
-          if (seen[i] != response[i] && !(i == 4 && seen[4][28:23] == response[4][28:23] &&
-                                           !timebase.known(candidate[k].last_cut_epoch))) begin
+          if (read_beats[i] && seen[i] != response[i] && !(i == 4 && seen[4][28:23] == response[4][28:23] &&
+                                                           !timebase.known(candidate[k].last_cut_epoch))) begin
             match = 1'b0;
           end
         end

@@ -34,6 +34,7 @@ module cce_tb;
 
   // clocks and resets
   real  period_ns;
+  real  apb_half_ns = 5.0;
   logic clk;
   logic apb_clk;
   logic rst_n;
@@ -133,6 +134,7 @@ module cce_tb;
   cce_slice_model    model [PORTS];
   cce_port_scheduler scheduler [PORTS];
   profile_t          top_profile [PROFILES];
+  profile_t          staged;
 
   longint    cycle;
   int        seed;
@@ -156,6 +158,7 @@ module cce_tb;
   bit        command_lock;
   int        trace_port;
   bit        ready_before [PORTS];
+  bit        hold_rose [PORTS];
   longint    ready_rise [PORTS];
 
   // clocks
@@ -173,7 +176,7 @@ module cce_tb;
     apb_clk = 1'b0;
     #(3.1);
     forever begin
-      #(5.0);
+      #(apb_half_ns);
       apb_clk = !apb_clk;
     end
   end
@@ -231,6 +234,15 @@ module cce_tb;
         if (ev_ready[p] && !ready_before[p]) begin
           ready_rise[p] = cycle;
         end
+
+        // ev_ready stays low from a command's arrival until the command leaves stage W
+        if (port_live[p] && command_open[p] && command_seen[p]) begin
+          if (ev_ready[p] && !ready_before[p]) begin
+            hold_rose[p] = 1'b1;
+          end else if (!ev_ready[p] && ready_before[p] && hold_rose[p]) begin
+            fail("command_hold", $sformatf("port %0d cycle %0d: ev_ready rose and fell again during one command", p, cycle));
+          end
+        end
         ready_before[p] = ev_ready[p];
         if (port_live[p]) begin
           if (ev_valid[p] && ev_ready[p]) begin
@@ -240,6 +252,7 @@ module cce_tb;
           end
           if (command_open[p] && !command_seen[p] && !ev_ready[p]) begin
             command_seen[p] = 1'b1;
+            hold_rose[p] = 1'b0;
             model[p].accept_command(command_op[p], command_connection[p], command_data[p], cycle);
           end
           if (!ev_ready[p] && !command_open[p] && !commit_open) begin
@@ -412,15 +425,25 @@ module cce_tb;
     return longint'(whole) << 16;
   endfunction
 
-  task automatic commit_profile(input int index, input profile_t value, input string name);
+  // With reuse set, staging registers that already hold the value are not written again.
+  task automatic commit_profile(input int index, input profile_t value, input string name, input bit reuse = 1'b0);
     bit [31:0] status_value;
     bit valid;
     valid = profile_valid(value);
     lock_command();
-    reg_write(ADDR_PROF_TARGET, {9'd0, value.target});
-    reg_write(ADDR_PROF_GAINS, {8'd0, value.max_cut, value.gain, value.step});
-    reg_write(ADDR_PROF_FLOOR, {4'd0, value.floor});
-    reg_write(ADDR_PROF_CEILING, {4'd0, value.ceiling});
+    if (!reuse || value.target != staged.target) begin
+      reg_write(ADDR_PROF_TARGET, {9'd0, value.target});
+    end
+    if (!reuse || {value.max_cut, value.gain, value.step} != {staged.max_cut, staged.gain, staged.step}) begin
+      reg_write(ADDR_PROF_GAINS, {8'd0, value.max_cut, value.gain, value.step});
+    end
+    if (!reuse || value.floor != staged.floor) begin
+      reg_write(ADDR_PROF_FLOOR, {4'd0, value.floor});
+    end
+    if (!reuse || value.ceiling != staged.ceiling) begin
+      reg_write(ADDR_PROF_CEILING, {4'd0, value.ceiling});
+    end
+    staged = value;
     if (valid) begin
       commit_open = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
@@ -452,7 +475,7 @@ module cce_tb;
   // one command through CMD, compared with the model
   task automatic run_command(input int port, input bit [3:0] op, input int conn, input bit [31:0] data0,
                              input bit [31:0] data1, input bit read_results, input string name,
-                             output bit [1:0] status);
+                             output bit [1:0] status, input bit [4:0] read_beats = 5'b11111);
     bit [31:0] status_value;
     bit [31:0] beats [5];
     bit top_refuses;
@@ -503,11 +526,61 @@ module cce_tb;
                       model[port].response_status));
       if (read_results) begin
         for (int i = 0; i < 5; i++) begin
-          reg_read(ADDR_RESULT + 12'(4 * i), beats[i]);
+          beats[i] = '0;
+          if (read_beats[i]) begin
+            reg_read(ADDR_RESULT + 12'(4 * i), beats[i]);
+          end
         end
-        model[port].check_response(beats, name);
+        model[port].check_response(beats, name, read_beats);
       end
     end
+    command_open[port] = 1'b0;
+    unlock_command();
+  endtask
+
+  // A command without the STATUS poll and the response read, for long series of commands whose effect shows in
+  // the grants. The status is judged by the model alone. A CMD write that still finds the previous command busy
+  // completes with apb_slverr and is repeated.
+  task automatic quick_command(input int port, input bit [3:0] op, input int conn, input bit [31:0] data0,
+                               input bit [31:0] data1, input bit [1:0] expected_status, input string name);
+    bit [31:0] ignored;
+    bit slverr;
+    bit completed;
+    int tries;
+    int waited;
+    lock_command();
+    if (op inside {OP_SETUP, OP_INJECT, OP_PORT} && (!data_cache_valid || data0 != data0_cache)) begin
+      reg_write(ADDR_CMD_DATA0, data0);
+      data0_cache = data0;
+    end
+    if (op == OP_SETUP && (!data_cache_valid || data1 != data1_cache)) begin
+      reg_write(ADDR_CMD_DATA1, data1);
+      data1_cache = data1;
+    end
+    data_cache_valid = 1'b1;
+
+    command_op[port] = op;
+    command_connection[port] = conn;
+    command_data[port] = (op == OP_SETUP) ? {72'd0, data1[3:0], data0[27:0]} : {72'd0, data0};
+    command_seen[port] = 1'b0;
+    command_open[port] = 1'b1;
+    tries = 0;
+    do begin
+      apb_access(1'b1, ADDR_CMD, {7'd0, 9'(conn), 9'd0, 3'(port), op}, ignored, slverr, completed);
+      tries++;
+    end while (completed && slverr && tries < 8);
+    check(completed && !slverr, name, $sformatf("port %0d command %0d: CMD write failed %0d times", port, op, tries));
+
+    // wait for the command to pass stage D and for ev_ready to rise again
+    waited = 0;
+    while (!(command_seen[port] && model[port].response_ready && ev_ready[port]) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(command_seen[port] && model[port].response_ready, "command_drain",
+          $sformatf("port %0d command %0d connection %0d: never reached the slice", port, op, conn));
+    check(model[port].response_status == expected_status, name,
+          $sformatf("port %0d command %0d connection %0d: model status %0d", port, op, conn, model[port].response_status));
     command_open[port] = 1'b0;
     unlock_command();
   endtask
@@ -1901,6 +1974,352 @@ module cce_tb;
     check_all_counters("counters");
   endtask
 
+  // every connection number on every port
+
+  // wait until no backlogged connection from `first` to `last` has room for another grant
+  task automatic wait_windows_full(input int p, input int first, input int last);
+    int waited;
+    bit room;
+    wait_port_quiet(p);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      room = 1'b0;
+      for (int conn = first; conn <= last; conn++) begin
+        if (model[p].eligible[conn] ||
+            (model[p].open[conn] && model[p].backlog[conn] && model[p].pending[conn] < model[p].headroom[conn])) begin
+          room = 1'b1;
+        end
+      end
+    end while (room && waited < 40000);
+    check(!room, "spread_windows_full", $sformatf("port %0d: grants still due after %0d cycles", p, waited));
+    wait_cycles(4);
+  endtask
+
+  task automatic spread_port(input int p);
+    int first;
+    first = 32 * p;
+    wait_windows_full(p, 0, CONNECTIONS - 1);
+    $display("connections: port %0d has every connection at pending 63 at %0t", p, $time);
+
+    // return the grants, then sends and acknowledgments on every connection with gr_ready toggling
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].push(make_event(KIND_IDLE, conn, '0, 63));
+    end
+    scheduler[p].ready_mode = READY_TOGGLE;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].manage(conn, 1, 6, 60, 400, conn % 2 == 1);
+      scheduler[p].start(conn, cycle);
+    end
+    wait_cycles(1000);
+    for (int conn = p; conn < CONNECTIONS; conn += 7) begin
+      scheduler[p].active[conn] = 1'b0;
+      scheduler[p].mark_backlog(conn, 1'b0);
+    end
+
+    // a refused setup must leave its open connection running
+    quick_command(p, OP_SETUP, first + 5, 32'(packets(8)), 32'd1, STATUS_REFUSED, "spread_setup_refused");
+    wait_cycles(600);
+    for (int conn = p; conn < CONNECTIONS; conn += 7) begin
+      scheduler[p].start(conn, cycle);
+    end
+    wait_cycles(600);
+    stop_port(p);
+    scheduler[p].ready_mode = READY_HIGH;
+
+    // Fill the windows of 32 connections with unanswered grants. Tear them down with the backlog still set,
+    // except one that is released.
+    for (int conn = first; conn < first + 32; conn++) begin
+      scheduler[p].managed[conn] = 1'b0;
+      scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+    end
+    wait_windows_full(p, first, first + 31);
+    for (int conn = first; conn < first + 32; conn++) begin
+      quick_command(p, (conn == first + 7) ? OP_RELEASE : OP_TEARDOWN, conn, '0, '0, STATUS_DONE, "spread_teardown");
+    end
+
+    // Only an open connection could use the room that a send makes. The idle then returns more grants than
+    // are pending, and the backlog is set again before the setup clears it.
+    for (int conn = first; conn < first + 32; conn++) begin
+      if (conn != first + 7) begin
+        scheduler[p].push(make_event(KIND_SEND, conn, 23'(conn), 0));
+        scheduler[p].push(make_event(KIND_ACK, conn, 23'(conn), 1));
+        scheduler[p].push(make_event(KIND_IDLE, conn, '0, 63));
+        scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+      end
+    end
+    wait_port_quiet(p);
+    wait_cycles(40);
+    for (int conn = first; conn < first + 32; conn++) begin
+      quick_command(p, OP_SETUP, conn, 32'(packets(3)), 32'd2, STATUS_DONE, "spread_setup_again");
+    end
+    $display("connections: port %0d set up 32 connections again at %0t", p, $time);
+
+    // windows of three to five packets, so headroom often falls to 0, with gr_ready sparse for a while
+    for (int conn = first; conn < first + 32; conn++) begin
+      scheduler[p].manage(conn, 1, 4, 40, 120, conn % 3 == 0);
+      scheduler[p].start(conn, cycle);
+    end
+    wait_cycles(800);
+    scheduler[p].ready_mode = READY_SPARSE;
+    scheduler[p].sparse_period = 3;
+    wait_cycles(400);
+    scheduler[p].ready_mode = READY_HIGH;
+    wait_cycles(800);
+    stop_port(p);
+  endtask
+
+  task automatic test_connections();
+    start_up(100.0, 100.0);
+    commit_profile(1, make_profile(100000, 16, 64, 64, packets(64), packets(100)), "profile_commit");
+    commit_profile(2, make_profile(100000, 32, 64, 64, packets(1), packets(5)), "profile_commit");
+
+    // Windows of 64 packets give headroom 63. Every connection is backlogged as soon as it is set up and gets
+    // no sends, so every pending count climbs to 63.
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        quick_command(p, OP_SETUP, conn, 32'(packets(64)), 32'd1, STATUS_DONE, "spread_setup");
+        scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+      end
+    end
+    $display("connections: every connection set up on every port at %0t", $time);
+    fork
+      spread_port(0);
+      spread_port(1);
+      spread_port(2);
+      spread_port(3);
+      spread_port(4);
+      spread_port(5);
+      spread_port(6);
+      spread_port(7);
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      query(p, 32 * p + 9, "window_query");
+    end
+    check_all_counters("counters");
+  endtask
+
+  // every profile row and the round-trip arithmetic
+
+  // No port grants in this run, so the sequences just below 0 stay within the last 512 granted.
+  bit [22:0] spare_sequence [PORTS];
+  bit        slot_taken [longint];
+
+  function automatic bit [22:0] take_sequence(int p);
+    spare_sequence[p] = spare_sequence[p] - 23'd1;
+    return spare_sequence[p] + 23'd1;
+  endfunction
+
+  // first cycle from `from` on at which the port is free both then and `distance` cycles later
+  function automatic longint reserve_pair(int p, longint from, int distance);
+    longint t;
+    t = from;
+    while (slot_taken.exists(PORTS * t + p) || slot_taken.exists(PORTS * (t + distance) + p)) begin
+      t++;
+    end
+    slot_taken[PORTS * t + p] = 1'b1;
+    slot_taken[PORTS * (t + distance) + p] = 1'b1;
+    return t;
+  endfunction
+
+  // a send and its acknowledgment exactly `rtt` cycles apart in stage D
+  task automatic round_trip(input int p, input int conn, input int rtt, input int count);
+    bit [22:0] sequence_number;
+    longint start;
+    sequence_number = take_sequence(p);
+    start = reserve_pair(p, cycle + 8, rtt);
+    scheduler[p].schedule(start, make_event(KIND_SEND, conn, sequence_number, 0));
+    scheduler[p].schedule(start + rtt, make_event(KIND_ACK, conn, sequence_number, count));
+    while (cycle <= start + rtt + 1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Rows 0 to 14 take complementary values in the two rounds. Row 15 carries the long round trips and keeps a
+  // gain below its maximum cut, so that its cuts always depend on the round trip.
+  function automatic profile_t row_profile(int index, int round);
+    int targets [15] = '{1, 2, 3, 4, 5, 6, 7, 8, 40, 72, 136, 264, 520, 100, 200};
+    if (index == 15) begin
+      return (round == 0) ? make_profile(1018, 'h3C, 'h2D, 'hF0, 'h0C3_C3C3, 'h7C3_C3C3)
+                          : make_profile(965, 'hC3, 'h32, 'hCF, 'h13C_3C3C, 'hB3C_3C3C);
+    end
+    if (round == 0) begin
+      return make_profile(targets[index], 'hA5, 'hAA, 'h55, 'h0A5_A5A5, 'h5A5_A5A5);
+    end
+    return make_profile('h3FF & ~targets[index], 'h5A, 'h55, 'hAA, 'h75A_5A5A, 'hA5A_5A5A);
+  endfunction
+
+  // Every port takes a high chain on every row. The low chains stay on the row's own port.
+  function automatic int chain_connection(int round, bit high, int index);
+    return 64 * round + 32 * int'(!high) + index;
+  endfunction
+
+  // A connection set up at 1.0 is clamped to the floor, then grows by the step. One set up at 4095.0 is clamped
+  // to the ceiling, cut at the maximum and below it, then takes round trips of target + 1 and of target.
+  task automatic profile_chain(input int p, input int round, input bit high, input int index);
+    int conn;
+    int target;
+    conn = chain_connection(round, high, index);
+    target = int'(row_profile(index, round).target);
+    round_trip(p, conn, 1, 1);
+    if (!high) begin
+      round_trip(p, conn, 1, 32);
+    end else begin
+      if (round == 0 && index < 15) begin
+        round_trip(p, conn, 4 * target, 1);
+        round_trip(p, conn, (3 * target + 1) / 2, 1);
+      end else begin
+        round_trip(p, conn, 3 * target / 2, 1);
+        round_trip(p, conn, 6 * target / 5, 1);
+      end
+      round_trip(p, conn, target + 1, 1);
+      round_trip(p, conn, target, 4);
+    end
+  endtask
+
+  // Sends of one slot close together on port 0, row 0 (target 1): the acknowledgment must take the youngest.
+  task automatic forward_cases();
+    bit [22:0] sequence_number;
+    longint start;
+    quick_command(0, OP_SETUP, 230, 32'(packets(1000)), 32'd0, STATUS_DONE, "forward_setup");
+    quick_command(0, OP_SETUP, 231, 32'(packets(1000)), 32'd0, STATUS_DONE, "forward_setup");
+    for (int variant = 0; variant < 2; variant++) begin
+      sequence_number = take_sequence(0);
+      start = reserve_pair(0, cycle + 8, 1);
+      void'(reserve_pair(0, start + 1, 1));
+      scheduler[0].schedule(start, make_event(KIND_SEND, 230, sequence_number, 0));
+      scheduler[0].schedule(start + 1, make_event(KIND_SEND, (variant == 0) ? 230 : 231, sequence_number, 0));
+      scheduler[0].schedule(start + 2, make_event(KIND_ACK, 230, sequence_number, 1));
+      while (cycle <= start + 3) begin
+        @(posedge clk);
+      end
+    end
+    round_trip(0, 230, 4, 1);
+    query(0, 230, "forward_youngest");
+    query(0, 231, "forward_youngest");
+  endtask
+
+  task automatic chains_on_port(input int p, input int round);
+    for (int i = 0; i < PROFILES; i++) begin
+      automatic int index = i;
+      fork
+        profile_chain(p, round, 1'b1, index);
+      join_none
+    end
+    fork
+      profile_chain(p, round, 1'b0, p);
+      profile_chain(p, round, 1'b0, p + PORTS);
+    join
+    wait fork;
+  endtask
+
+  task automatic profile_round(input int round);
+    bit [1:0] status;
+    for (int i = 0; i < 15; i++) begin
+      commit_profile(i, row_profile(i, round), "profile_commit", 1'b1);
+    end
+    if (round == 1) begin
+      commit_profile(15, row_profile(15, round), "profile_rewrite", 1'b1);
+    end
+    for (int i = 0; i < PROFILES; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        quick_command(p, OP_SETUP, chain_connection(round, 1'b1, i), 32'hFFF_0000, 32'(i), STATUS_DONE, "profile_setup");
+      end
+    end
+    for (int i = 0; i < PROFILES; i++) begin
+      quick_command(i % PORTS, OP_SETUP, chain_connection(round, 1'b0, i), 32'(packets(1)), 32'(i), STATUS_DONE,
+                    "profile_setup");
+    end
+    $display("profiles: round %0d set up at %0t", round, $time);
+    fork
+      chains_on_port(0, round);
+      chains_on_port(1, round);
+      chains_on_port(2, round);
+      chains_on_port(3, round);
+      chains_on_port(4, round);
+      chains_on_port(5, round);
+      chains_on_port(6, round);
+      chains_on_port(7, round);
+    join
+    if (round == 0) begin
+      forward_cases();
+    end
+
+    // the row's own port in full, the others by window
+    for (int i = 0; i < PROFILES; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        run_command(p, OP_QUERY, chain_connection(round, 1'b1, i), '0, '0, 1'b1, "profile_query", status,
+                    (p == i % PORTS) ? 5'b10011 : 5'b00010);
+      end
+      run_command(i % PORTS, OP_QUERY, chain_connection(round, 1'b0, i), '0, '0, 1'b1, "profile_query", status,
+                  5'b10011);
+    end
+    for (int i = 0; i < PROFILES; i++) begin
+      check_profile_registers(i, "profile_registers");
+    end
+    $display("profiles: round %0d checked at %0t", round, $time);
+  endtask
+
+  // One long round trip per connection on profile 15, through both rounds of commits. A second packet is
+  // acknowledged just after the cut, before the cut is due.
+  task automatic long_round_trip(input int j, input int length);
+    bit [22:0] first;
+    bit [22:0] second;
+    longint start;
+    longint later;
+    int p;
+    int conn;
+    p = (3 * j) % PORTS;
+    conn = 200 + j;
+    first = take_sequence(p);
+    second = take_sequence(p);
+    start = reserve_pair(p, cycle + 2, length);
+    later = reserve_pair(p, start + 10, length + 30);
+    scheduler[p].schedule(start, make_event(KIND_SEND, conn, first, 0));
+    scheduler[p].schedule(later, make_event(KIND_SEND, conn, second, 0));
+    scheduler[p].schedule(start + length, make_event(KIND_ACK, conn, first, 1));
+    scheduler[p].schedule(later + length + 30, make_event(KIND_ACK, conn, second, 1));
+    while (cycle <= later + length + 32) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_profiles();
+    int lengths [5] = '{1200, 2500, 4700, 9100, 17800};
+    start_up(100.0, 100.0);
+    slot_taken.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      spare_sequence[p] = 23'h7F_FFFF;
+    end
+
+    // profile 15 first, then its long round trips
+    commit_profile(15, row_profile(15, 0), "profile_commit");
+    for (int j = 0; j < 5; j++) begin
+      quick_command((3 * j) % PORTS, OP_SETUP, 200 + j, 32'(packets(1500)), 32'd15, STATUS_DONE, "long_setup");
+    end
+    fork
+      begin
+        fork
+          long_round_trip(0, lengths[0]);
+          long_round_trip(1, lengths[1]);
+          long_round_trip(2, lengths[2]);
+          long_round_trip(3, lengths[3]);
+          long_round_trip(4, lengths[4]);
+        join
+        $display("profiles: long round trips done at %0t", $time);
+      end
+      begin
+        profile_round(0);
+        profile_round(1);
+      end
+    join
+    for (int j = 0; j < 5; j++) begin
+      query((3 * j) % PORTS, 200 + j, "long_round_trip");
+    end
+    check_all_counters("counters");
+  endtask
+
   // test selection
   initial begin
     timebase = new();
@@ -1924,6 +2343,7 @@ module cce_tb;
     command_lock = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       ready_before[p] = 1'b0;
+      hold_rose[p] = 1'b0;
       ready_rise[p] = 0;
     end
     rst_n = 1'b1;
@@ -1985,6 +2405,16 @@ module cce_tb;
       "cases": begin
         watchdog_ns = 50000.0;
         test_cases();
+      end
+      "connections": begin
+        apb_half_ns = 1.45;
+        watchdog_ns = 300000.0;
+        test_connections();
+      end
+      "profiles": begin
+        apb_half_ns = 1.45;
+        watchdog_ns = 150000.0;
+        test_profiles();
       end
       default: fail("test_select", $sformatf("no run named %s", test_name));
     endcase
