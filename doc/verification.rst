@@ -3,9 +3,10 @@ Sandfly-CCE verification
 
 The testbench ``cce_tb`` places ``cce_top`` once as ``dut`` and checks it at
 its ports against a reference model written from the specification. The bench
-drives ``clk`` at ``+period_ns`` (1.25 ns by default), ``apb_clk`` at 10 ns,
-both resets, an APB master, and a stand-in transmit scheduler on each of the
-eight event and grant ports. ``scan_en`` and ``scan_in`` are held at 0. Every
+drives ``clk`` at ``+period_ns`` (1.25 ns by default), ``apb_clk`` at 10 ns
+(2.9 ns in the runs ``connections`` and ``profiles``, see Runs), both resets,
+an APB master, and a stand-in transmit scheduler on each of the eight event
+and grant ports. ``scan_en`` and ``scan_in`` are held at 0. Every
 run prints its progress, a ``CHECK FAIL`` line for each failed check, and
 ends with exactly one ``BENCH PASS`` or ``BENCH FAIL`` line.
 
@@ -68,11 +69,23 @@ a grant that is early, late, to the wrong connection or with the wrong
 sequence fails at once (check ``grant_stream``). The acknowledgment sample
 rule uses the model's own sequence counter at the acknowledgment's stage D.
 
+From the cycle after a command reaches a slice until it leaves stage W,
+``ev_ready`` must stay low. A rise followed by a second fall during one
+command fails the check ``command_hold``.
+
 Each command through CMD is compared beat by beat with the model's response.
 Counters are read at quiet points, with ``gr_ready`` held low, and compared
 with the model's counts. Query responses show the window, in-flight count,
 sequences, cut-pending bit and last-cut time of a connection, so a wrong
 window anywhere in a connection's history shows in the next query.
+
+The runs ``connections`` and ``profiles`` issue thousands of commands. Most
+of them are written without a STATUS poll or a response read. The next CMD
+write follows as soon as the model has taken the command through stage D and
+``ev_ready`` is high again, and a write that still finds a command busy gets
+``apb_slverr`` and is repeated. Their effect is judged by the grants, by the
+counters and by queries, of which some read only beats 0, 1 and 4 or only
+beat 1.
 
 A few quantities are not fixed by the specification, and the bench accepts
 their whole range.
@@ -100,43 +113,58 @@ The round-robin pointer is taken as 0 after reset.
 Runs
 ----
 
-Simulated and wall times are from Verilator on one core of the project's
-machine, about 15 s for the first eight runs. The sign-off bench check took
-24 s for all ten.
+Simulated times are from Verilator. Wall times are those of the sign-off
+bench check on the project's machine, one core a run, about 19 s for all ten
+runs.
+
+The runs ``connections`` and ``profiles`` clock APB at 2.9 ns instead of
+10 ns, because their 2,800 and 860 commands would otherwise take about 300 us
+of simulated time. The crossing is a four-phase handshake with synchronizers
+on both sides, so the ratio of the clocks changes only the latency of an
+access. Every other run keeps 10 ns.
 
 ===============  =============================================================  ========  ======
 Run              What it does                                                   Sim time  Wall
 ===============  =============================================================  ========  ======
-``workload``     three connections on every port, sends and acknowledgments     34 us     2.2 s
+``workload``     three connections on every port, sends and acknowledgments     34 us     1.6 s
                  each cycle, backlog changes in bits 21:20, 6,000 cycles of
                  sustained traffic, then a query of every connection and all
                  counters
-``resets``       ``rst_n`` alone in mid-traffic, APB access during it, a        35 us     2.8 s
-                 command and an event in the first cycle after it, then
-                 ``apb_rst_n`` alone while a command is being polled
-``reset_sweep``  both resets at 40 ns from the simulator's start state, then    22 us     1.2 s
+``resets``       ``rst_n`` alone in mid-traffic, APB access during it, a        37 us     1.6 s
+                 command and an event in the first cycle after it, every ring
+                 slot acknowledged after it, then ``apb_rst_n`` alone while a
+                 command is being polled
+``reset_sweep``  both resets at 40 ns from the simulator's start state, then    22 us     0.9 s
                  ``rst_n``, ``apb_rst_n`` and both in every ``apb_clk`` cycle
                  of one APB write, with an access in the first cycle after
-``errors``       format drops, a dropped send and the ring, single and double   28 us     1.6 s
+``errors``       format drops, a dropped send and the ring, single and double   34 us     1.5 s
                  errors through inject, case (d), refusals, release of a
-                 stuck connection, unlisted addresses, interrupts, counter
-                 clear
-``config``       queries, setups, a burst of five setups, a teardown and a      38 us     2.5 s
+                 stuck connection, unlisted addresses, interrupts, writes next
+                 to every writable register, counter clear
+``config``       queries, setups, a burst of five setups, a teardown and a      38 us     1.8 s
                  profile commit under full-rate traffic, setup followed by an
                  event, acknowledgment to grant latency
-``review``       R1, R2, R3, R5, R7, R10, R11, R14, R15 and R16, one port       53 us     3.6 s
+``review``       R1, R2, R3, R5, R7, R10, R11, R14, R15 and R16, one port       53 us     2.4 s
                  each, side by side
 ``review_time``  R4: cuts, a TIME load of 5/8 of the range, then congestion     6 us      0.3 s
-``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.2 s
-``connections``  every connection number set up on some port with a window of   n/a       n/a
-                 64 packets and backlog, so every pending count climbs to 63
-                 and the round robin visits every connection; releases, setups
-                 again, idle events that return more grants than are pending,
-                 small windows with a sparse ``gr_ready``
-``profiles``     all 16 profiles committed with their own values and used,      n/a       n/a
-                 profile 15 first and kept running while the others are
-                 rewritten; acknowledgments right behind their sends and long
-                 round trips
+``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.0 s
+``connections``  every connection set up on every port with a window of 64     90 us     4.3 s
+                 packets and backlog, so every pending count climbs to 63,
+                 then idle returns of 0 to 255 grants and traffic on all 256
+                 with ``gr_ready`` toggling and malformed fillers. A port also
+                 takes a refused setup, 16 single errors, drops, a double
+                 error and a stride, and 32 of its connections a teardown or
+                 release with the backlog set, a setup again and windows of
+                 three to five packets
+``profiles``     all 16 profiles committed twice with complementary values,    72 us     3.2 s
+                 profile 15 first. Every port runs a chain of exact round
+                 trips on every profile (ceiling, maximum cut, a cut below
+                 it, target + 1, target), the profile's own port also a floor
+                 chain, with acknowledgments one to three cycles behind their
+                 sends. Round trips of 1,200 to 17,800 cycles run on profile
+                 15 while all profiles are rewritten, then every profile
+                 takes targets of 2\ :sup:`10` to 2\ :sup:`22` with a round
+                 trip of 2 cycles on every port
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
@@ -147,7 +175,7 @@ bound the window for the power estimate.
 Checks
 ------
 
-The first seven checks are made in every cycle of every run, and every run
+The first eight checks are made in every cycle of every run, and every run
 compares each command response and counter that it reads. A failure prints
 the check's name.
 
@@ -161,6 +189,8 @@ Check                           Judges                                          
 ``ev_ready``                    ``ev_ready`` high except around a command or      configuration       all
                                 commit
 ``command_drain``               ``ev_ready`` falls for every pipeline command     R8                  all
+``command_hold``                ``ev_ready`` does not rise and fall again during  R8                  all
+                                one command
 ``pending_range``               no pending count above 63                         (b)                 all
 ``reset_ports``                 ``ev_ready`` and ``gr_valid`` low while the       R9                  all
                                 slice is in reset or initialising
@@ -180,6 +210,8 @@ Check                           Judges                                          
                                 is busy
 ``apb_reset_abandons``          access abandoned by ``apb_rst_n``, next one       R9                  resets
                                 normal, command still answered
+``reset_ring_empty``,           no acknowledgment of any ring slot finds a        ring                resets
+``counters``                    sample after ``rst_n``
 ``reset_sweep_*``               first access after each reset, register old or    minimum resets      reset_sweep
                                 new after an APB reset, profiles and IRQ_STATUS
                                 zero after a core reset
@@ -203,6 +235,9 @@ Check                           Judges                                          
 ``events_after_release``        never return, events right after it
 ``unlisted_address``,           APB map                                           registers           errors
 ``read_only``
+``register_alias``              writes of all ones one address bit away from      registers           errors
+                                every writable register change no register,
+                                start nothing and load no time
 ``irq_*``                       IRQ_STATUS bits, write-one-to-clear, ``apb_irq``  registers           errors
                                 with IRQ_ENABLE, command done from commands and
                                 from a refused commit
@@ -242,6 +277,18 @@ Check                           Judges                                          
                                 their grants
 ``profile_*_refused``,          profiles and initial windows outside 1.0 to       (f)                 cases
 ``setup_window_refused``        4095.0 refused
+``spread_*``                    setups of all 256 connections on every port,      picker              connections
+                                full windows, a refused setup, single and
+                                double errors, teardown or release with the
+                                backlog set, setup again, stride
+``profile_query``,              ceiling, maximum cut, gain, target and step of    profiles            profiles
+``profile_registers``,          every profile row on every port, its floor on
+``counters``                    its own port, PROFILE_I, in both rounds, and no
+                                cut under a target of one bit from 10 to 22
+``forward_youngest``            an acknowledgment behind two sends of its slot    ring                profiles
+                                takes the youngest entry
+``long_round_trip``             round trips of 1,200 to 17,800 cycles, and a      round trip          profiles
+                                second acknowledgment before the cut is due
 ==============================  ================================================  ==================  ===========
 
 Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by
@@ -251,9 +298,58 @@ Limits
 ------
 
 A round trip above 2\ :sup:`20` cycles is not simulated, because it would
-take more than a million cycles. R16 uses 20,000 cycles, which exercises the
-difference up to bit 14. Round trips that span a TIME load are undefined, so
+take more than a million cycles. R16 uses 20,000 cycles and the long round
+trips of ``profiles`` reach 17,800 cycles, which exercises the difference up
+to bit 14. Round trips that span a TIME load are undefined, so
 the R4 run keeps no sampled packet across the load. An event that meets an
 injected error while another event on the same connection is still in the
 pipeline is left out, because the specification does not fix whether its
 error is counted.
+
+A teardown and a second setup with the backlog set cost two commands a
+connection, so ``connections`` takes 32 connections a port through them,
+which is every connection number on some port. The floor chain of
+``profiles`` needs a query of its own and runs only on the profile's own
+port.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic at each level, and counts one as caught when some run fails or
+hangs. At the top a mutant sits in one instance, so a fault in one slice's
+picker or profile table is only caught by a run that uses that connection or
+profile on that slice's own port. The runs ``connections`` and ``profiles``
+were added for the survivors of the first eight runs, which sat in picker
+fields and profile rows that no run used, in round trips taken from a send
+still in the pipeline, in ports that saw no refused setup or ``gr_ready``
+gap, and in the register map.
+
+=====  ====================  ======  ========  =========
+Level  Draw                  Bar     8 runs    10 runs
+=====  ====================  ======  ========  =========
+slice  all modules           85 %    17 of 30  29 of 30
+slice  control logic         70 %    8 of 20   18 of 20
+top    all modules           85 %    24 of 30  30 of 30
+top    control logic         70 %    8 of 20   19 of 20
+=====  ====================  ======  ========  =========
+
+The survivors of the default draws are listed below. The slice's three cannot
+change any output. The top's one is a gap of the stimulus that would cost
+about 100 us of simulated time to close on every port.
+
+=========================================  =================================================
+Survivor                                   Reason
+=========================================  =================================================
+slice 24, reset value of the round-robin   After reset every event or command updates one
+pointer (bit 6 inverted)                   connection, so the first eligible set holds one
+                                           connection and the first grant does not depend
+                                           on the pointer.
+slice 97 and 102, read enable of a ring    The ring entry is captured only in the cycle
+SRAM stuck at 1                            after a probe's own read, so an extra read
+                                           changes data that is never used.
+top 108, ``update_clear`` of one           A stale backlog after a setup shows only on a
+connection's backlog stuck at 0 in         connection that is torn down with its backlog
+slice 0                                    set and set up again, which ``connections`` does
+                                           for 32 connections a port (see Limits).
+=========================================  =================================================

@@ -235,7 +235,7 @@ module cce_tb;
           ready_rise[p] = cycle;
         end
 
-        // ev_ready stays low from a command's arrival until the command leaves stage W
+        // check ev_ready held through the command
         if (port_live[p] && command_open[p] && command_seen[p]) begin
           if (ev_ready[p] && !ready_before[p]) begin
             hold_rose[p] = 1'b1;
@@ -425,7 +425,7 @@ module cce_tb;
     return longint'(whole) << 16;
   endfunction
 
-  // With reuse set, staging registers that already hold the value are not written again.
+  // With reuse set, staging registers that already hold the value are skipped.
   task automatic commit_profile(input int index, input profile_t value, input string name, input bit reuse = 1'b0);
     bit [31:0] status_value;
     bit valid;
@@ -538,9 +538,8 @@ module cce_tb;
     unlock_command();
   endtask
 
-  // A command without the STATUS poll and the response read, for long series of commands whose effect shows in
-  // the grants. The status is judged by the model alone. A CMD write that still finds the previous command busy
-  // completes with apb_slverr and is repeated.
+  // Issue a command without polling STATUS or reading the response, for long series whose effect shows in the
+  // grants. A CMD write that still finds the previous command busy gets apb_slverr and is repeated.
   task automatic quick_command(input int port, input bit [3:0] op, input int conn, input bit [31:0] data0,
                                input bit [31:0] data1, input bit [1:0] expected_status, input string name);
     bit [31:0] ignored;
@@ -571,7 +570,7 @@ module cce_tb;
     end while (completed && slverr && tries < 8);
     check(completed && !slverr, name, $sformatf("port %0d command %0d: CMD write failed %0d times", port, op, tries));
 
-    // wait for the command to pass stage D and for ev_ready to rise again
+    // wait for stage D and ev_ready
     waited = 0;
     while (!(command_seen[port] && model[port].response_ready && ev_ready[port]) && waited < 400) begin
       @(posedge clk);
@@ -918,10 +917,24 @@ module cce_tb;
     expect_read(ADDR_PROFILE + 12'h0FC, 32'd0, "reset_profiles");
     check_all_counters("reset_counters");
 
-    // traffic again after the core reset
+    // Restart traffic after the core reset. No port has granted yet, so acknowledgments of the 512 sequences
+    // below 0 are all in range, and the emptied ring must give none of them a sample.
     standard_profiles();
     for (int p = 0; p < PORTS; p++) begin
       setup_traffic(p, 2, p == 0);
+      for (int j = 0; j < 2; j++) begin
+        for (int slot = 0; slot < RING_ENTRIES; slot++) begin
+          scheduler[p].push(make_event(KIND_ACK, traffic_connection(p, j), 23'h7F_FE00 + 23'(slot), 1));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_quiet(p);
+      check(model[p].count[STAT_NO_SAMPLE] == 2 * RING_ENTRIES, "reset_ring_empty",
+            $sformatf("port %0d: model found %0d of %0d acknowledgments without a sample", p,
+                      model[p].count[STAT_NO_SAMPLE], 2 * RING_ENTRIES));
+    end
+    for (int p = 0; p < PORTS; p++) begin
       start_traffic(p, 2);
     end
     wait_cycles(1200);
@@ -1088,6 +1101,9 @@ module cce_tb;
     longint at;
     event_t ev;
     setup(0, 10, 0, packets(8), 1'b1, "setup");
+
+    // Read another connection's state last, so that a dropped event that wrote back would show.
+    setup(0, 11, 1, packets(5), 1'b0, "setup");
     ev = make_event(KIND_SEND, 10, 23'd5, 0);
     ev.reserved = 20'h00001;
     scheduler[0].push(ev);
@@ -1252,6 +1268,65 @@ module cce_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h7);
   endtask
 
+  // register aliases
+  task automatic errors_aliases();
+    bit [11:0] writable [12] = '{ADDR_CONTROL, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_TIME, ADDR_CMD, ADDR_CMD_DATA0,
+                                 ADDR_CMD_DATA1, ADDR_PROF_TARGET, ADDR_PROF_GAINS, ADDR_PROF_FLOOR, ADDR_PROF_CEILING,
+                                 ADDR_PROF_COMMIT};
+    bit [11:0] neighbour;
+    bit [31:0] command_before;
+    bit [31:0] time_before;
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    longint earlier;
+    longint elapsed;
+
+    // set known values
+    query(5, 1, "query");
+    reg_write(ADDR_CMD_DATA0, 32'h1234_5678);
+    reg_write(ADDR_CMD_DATA1, 32'h9);
+    data0_cache = 32'h1234_5678;
+    data1_cache = 32'h9;
+    data_cache_valid = 1'b1;
+    reg_read(ADDR_CMD, command_before);
+    reg_read(ADDR_TIME, time_before);
+    earlier = cycle;
+
+    // write one address bit away
+    for (int i = 0; i < 12; i++) begin
+      for (int b = 2; b < 8; b++) begin
+        neighbour = writable[i] ^ 12'(1 << b);
+        if (!(neighbour inside {writable})) begin
+          apb_access(1'b1, neighbour, 32'hFFFF_FFFF, value, slverr, completed);
+        end
+      end
+    end
+    for (int b = 8; b < 12; b++) begin
+      apb_access(1'b1, ADDR_CMD_DATA1 ^ 12'(1 << b), 32'hFFFF_FFFF, value, slverr, completed);
+    end
+
+    // read everything back
+    expect_read(ADDR_CMD, command_before, "register_alias");
+    expect_read(ADDR_CMD_DATA0, 32'h1234_5678, "register_alias");
+    expect_read(ADDR_CMD_DATA1, 32'h9, "register_alias");
+    expect_read(ADDR_IRQ_ENABLE, 32'h1, "register_alias");
+    expect_read(ADDR_IRQ_STATUS, 32'h1, "register_alias");
+    expect_read(ADDR_STATUS, {28'd0, 1'b1, STATUS_DONE, 1'b0}, "register_alias");
+    expect_read(ADDR_PROF_TARGET, {9'd0, staged.target}, "register_alias");
+    expect_read(ADDR_PROF_GAINS, {8'd0, staged.max_cut, staged.gain, staged.step}, "register_alias");
+    expect_read(ADDR_PROF_FLOOR, {4'd0, staged.floor}, "register_alias");
+    expect_read(ADDR_PROF_CEILING, {4'd0, staged.ceiling}, "register_alias");
+    elapsed = cycle - earlier;
+    reg_read(ADDR_TIME, value);
+    value = (value - time_before) & 32'h7F_FFFF;
+    check(value >= 32'(elapsed - 100) && value <= 32'(elapsed + 100), "register_alias",
+          $sformatf("TIME moved by %0d in %0d cycles", value, elapsed));
+    reg_read(ADDR_COUNT + 12'(32 * 1 + 4 * STAT_DROPPED), value);
+    check(value == model[1].count[STAT_DROPPED][31:0], "register_alias", $sformatf("port 1 drop counter %0d", value));
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
   task automatic test_errors();
     bit [31:0] value;
     start_up(100.0, 100.0);
@@ -1301,6 +1376,7 @@ module cce_tb;
     commit_profile(13, make_profile(500, 16, 16, 16, packets(30), packets(20)), "profile_order_refused");
     expect_read(ADDR_IRQ_STATUS, 32'h1, "irq_commit_refused");
     reg_write(ADDR_IRQ_STATUS, 32'h1);
+    errors_aliases();
 
     // counters clear
     reg_write(ADDR_CONTROL, 32'h1);
@@ -1974,9 +2050,9 @@ module cce_tb;
     check_all_counters("counters");
   endtask
 
-  // every connection number on every port
+  // every connection on every port
 
-  // wait until no backlogged connection from `first` to `last` has room for another grant
+  // wait for full windows
   task automatic wait_windows_full(input int p, input int first, input int last);
     int waited;
     bit room;
@@ -1999,37 +2075,88 @@ module cce_tb;
 
   task automatic spread_port(input int p);
     int first;
+    int injected;
     first = 32 * p;
+    injected = (first + 40) % CONNECTIONS;
     wait_windows_full(p, 0, CONNECTIONS - 1);
     $display("connections: port %0d has every connection at pending 63 at %0t", p, $time);
 
-    // return the grants, then sends and acknowledgments on every connection with gr_ready toggling
+    // repeat the backlog
     for (int conn = 0; conn < CONNECTIONS; conn++) begin
-      scheduler[p].push(make_event(KIND_IDLE, conn, '0, 63));
+      scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
     end
+    wait_windows_full(p, 0, CONNECTIONS - 1);
+
+    // return grants with counts 0 to 255
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].push(make_event(KIND_IDLE, conn, '0, (37 * conn + 11 * p) % 256));
+    end
+
+    // run traffic with gr_ready toggling and malformed fillers
     scheduler[p].ready_mode = READY_TOGGLE;
+    scheduler[p].filler = FILL_INVALID;
     for (int conn = 0; conn < CONNECTIONS; conn++) begin
       scheduler[p].manage(conn, 1, 6, 60, 400, conn % 2 == 1);
       scheduler[p].start(conn, cycle);
     end
     wait_cycles(1000);
+
+    // drop every seventh backlog
     for (int conn = p; conn < CONNECTIONS; conn += 7) begin
       scheduler[p].active[conn] = 1'b0;
       scheduler[p].mark_backlog(conn, 1'b0);
     end
 
-    // a refused setup must leave its open connection running
+    // refuse a setup of an open connection
     quick_command(p, OP_SETUP, first + 5, 32'(packets(8)), 32'd1, STATUS_REFUSED, "spread_setup_refused");
     wait_cycles(600);
     for (int conn = p; conn < CONNECTIONS; conn += 7) begin
       scheduler[p].start(conn, cycle);
     end
     wait_cycles(600);
+    scheduler[p].filler = FILL_NONE;
     stop_port(p);
     scheduler[p].ready_mode = READY_HIGH;
 
-    // Fill the windows of 32 connections with unanswered grants. Tear them down with the backlog still set,
-    // except one that is released.
+    // return every grant left
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].push(make_event(KIND_IDLE, conn, '0, 255));
+    end
+    wait_port_quiet(p);
+
+    // inject single errors
+    for (int position = p; position < 128; position += PORTS) begin
+      quick_command(p, OP_INJECT, injected, 32'(position), '0, STATUS_DONE, "spread_inject");
+      scheduler[p].push(make_event(KIND_IDLE, injected, '0, 0));
+      wait_port_quiet(p);
+    end
+    query(p, injected, "spread_inject");
+
+    // drop events, close by a double error
+    begin
+      event_t ev;
+      bit [1:0] status;
+      ev = make_event(KIND_BACKLOG, injected, '0, 0);
+      ev.backlog_valid = 1'b1;
+      scheduler[p].push(ev);
+      ev = make_event(KIND_IDLE, injected, '0, 1);
+      ev.backlog = 1'b1;
+      scheduler[p].push(ev);
+      scheduler[p].push(make_event(KIND_SEND, 256 + 31 * p, 23'(p), 0));
+      scheduler[p].push(make_event(KIND_ACK, 511 - p, 23'(p), 1));
+      quick_command(p, OP_INJECT, injected, 32'(p | (100 << 7) | (1 << 14)), '0, STATUS_DONE, "spread_inject");
+      scheduler[p].push(make_event(KIND_SEND, injected, 23'(p), 0));
+      wait_port_quiet(p);
+      query(p, injected, "spread_uncorrectable");
+      quick_command(p, OP_RELEASE, injected, '0, '0, STATUS_DONE, "spread_release");
+      scheduler[p].push(make_event(KIND_BACKLOG, injected, '0, 0));
+      quick_command(p, OP_SETUP, injected, 32'(packets(64)), 32'd1, STATUS_DONE, "spread_setup");
+
+      // set a sample stride
+      run_command(p, OP_PORT, 0, 32'(p % 4), '0, 1'b0, "spread_stride", status);
+    end
+
+    // fill 32 windows, tear down or release
     for (int conn = first; conn < first + 32; conn++) begin
       scheduler[p].managed[conn] = 1'b0;
       scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
@@ -2039,8 +2166,7 @@ module cce_tb;
       quick_command(p, (conn == first + 7) ? OP_RELEASE : OP_TEARDOWN, conn, '0, '0, STATUS_DONE, "spread_teardown");
     end
 
-    // Only an open connection could use the room that a send makes. The idle then returns more grants than
-    // are pending, and the backlog is set again before the setup clears it.
+    // Free one grant that only an open connection could use, then set the backlog again for the setup to clear.
     for (int conn = first; conn < first + 32; conn++) begin
       if (conn != first + 7) begin
         scheduler[p].push(make_event(KIND_SEND, conn, 23'(conn), 0));
@@ -2056,7 +2182,7 @@ module cce_tb;
     end
     $display("connections: port %0d set up 32 connections again at %0t", p, $time);
 
-    // windows of three to five packets, so headroom often falls to 0, with gr_ready sparse for a while
+    // run windows of three to five packets
     for (int conn = first; conn < first + 32; conn++) begin
       scheduler[p].manage(conn, 1, 4, 40, 120, conn % 3 == 0);
       scheduler[p].start(conn, cycle);
@@ -2075,8 +2201,8 @@ module cce_tb;
     commit_profile(1, make_profile(100000, 16, 64, 64, packets(64), packets(100)), "profile_commit");
     commit_profile(2, make_profile(100000, 32, 64, 64, packets(1), packets(5)), "profile_commit");
 
-    // Windows of 64 packets give headroom 63. Every connection is backlogged as soon as it is set up and gets
-    // no sends, so every pending count climbs to 63.
+    // Set up windows of 64 packets, so headroom is 63. The grants get no sends, so every pending count climbs
+    // to 63 while the other connections are set up.
     for (int conn = 0; conn < CONNECTIONS; conn++) begin
       for (int p = 0; p < PORTS; p++) begin
         quick_command(p, OP_SETUP, conn, 32'(packets(64)), 32'd1, STATUS_DONE, "spread_setup");
@@ -2100,7 +2226,7 @@ module cce_tb;
     check_all_counters("counters");
   endtask
 
-  // every profile row and the round-trip arithmetic
+  // every profile row and round trip
 
   // No port grants in this run, so the sequences just below 0 stay within the last 512 granted.
   bit [22:0] spare_sequence [PORTS];
@@ -2111,7 +2237,7 @@ module cce_tb;
     return spare_sequence[p] + 23'd1;
   endfunction
 
-  // first cycle from `from` on at which the port is free both then and `distance` cycles later
+  // reserve two event slots of a port
   function automatic longint reserve_pair(int p, longint from, int distance);
     longint t;
     t = from;
@@ -2123,7 +2249,7 @@ module cce_tb;
     return t;
   endfunction
 
-  // a send and its acknowledgment exactly `rtt` cycles apart in stage D
+  // send and acknowledge `rtt` cycles apart
   task automatic round_trip(input int p, input int conn, input int rtt, input int count);
     bit [22:0] sequence_number;
     longint start;
@@ -2136,8 +2262,8 @@ module cce_tb;
     end
   endtask
 
-  // Rows 0 to 14 take complementary values in the two rounds. Row 15 carries the long round trips and keeps a
-  // gain below its maximum cut, so that its cuts always depend on the round trip.
+  // Rows 0 to 14 take complementary values in the two rounds. Row 15 carries the long round trips and keeps its
+  // gain below its maximum cut, so that every cut depends on the round trip.
   function automatic profile_t row_profile(int index, int round);
     int targets [15] = '{1, 2, 3, 4, 5, 6, 7, 8, 40, 72, 136, 264, 520, 100, 200};
     if (index == 15) begin
@@ -2150,13 +2276,13 @@ module cce_tb;
     return make_profile('h3FF & ~targets[index], 'h5A, 'h55, 'hAA, 'h75A_5A5A, 'hA5A_5A5A);
   endfunction
 
-  // Every port takes a high chain on every row. The low chains stay on the row's own port.
+  // chain connections
   function automatic int chain_connection(int round, bit high, int index);
     return 64 * round + 32 * int'(!high) + index;
   endfunction
 
-  // A connection set up at 1.0 is clamped to the floor, then grows by the step. One set up at 4095.0 is clamped
-  // to the ceiling, cut at the maximum and below it, then takes round trips of target + 1 and of target.
+  // A low chain starts at 1.0, is clamped to the floor and grows by the step. A high chain starts at 4095.0, is
+  // clamped to the ceiling, cut at and below the maximum cut, then takes round trips of target + 1 and target.
   task automatic profile_chain(input int p, input int round, input bit high, input int index);
     int conn;
     int target;
@@ -2178,7 +2304,7 @@ module cce_tb;
     end
   endtask
 
-  // Sends of one slot close together on port 0, row 0 (target 1): the acknowledgment must take the youngest.
+  // Acknowledge behind two sends of one slot on port 0 (target 1), so that only the youngest entry is right.
   task automatic forward_cases();
     bit [22:0] sequence_number;
     longint start;
@@ -2216,15 +2342,20 @@ module cce_tb;
 
   task automatic profile_round(input int round);
     bit [1:0] status;
+
+    // commit every row
     for (int i = 0; i < 15; i++) begin
       commit_profile(i, row_profile(i, round), "profile_commit", 1'b1);
     end
     if (round == 1) begin
       commit_profile(15, row_profile(15, round), "profile_rewrite", 1'b1);
     end
+
+    // set up a high chain on every port and a low chain on the row's own port
     for (int i = 0; i < PROFILES; i++) begin
       for (int p = 0; p < PORTS; p++) begin
-        quick_command(p, OP_SETUP, chain_connection(round, 1'b1, i), 32'hFFF_0000, 32'(i), STATUS_DONE, "profile_setup");
+        quick_command(p, OP_SETUP, chain_connection(round, 1'b1, i), 32'hFFF_0000, 32'(i), STATUS_DONE,
+                      "profile_setup");
       end
     end
     for (int i = 0; i < PROFILES; i++) begin
@@ -2232,6 +2363,8 @@ module cce_tb;
                     "profile_setup");
     end
     $display("profiles: round %0d set up at %0t", round, $time);
+
+    // run the chains
     fork
       chains_on_port(0, round);
       chains_on_port(1, round);
@@ -2246,7 +2379,7 @@ module cce_tb;
       forward_cases();
     end
 
-    // the row's own port in full, the others by window
+    // query, in full on the row's own port
     for (int i = 0; i < PROFILES; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         run_command(p, OP_QUERY, chain_connection(round, 1'b1, i), '0, '0, 1'b1, "profile_query", status,
@@ -2255,14 +2388,49 @@ module cce_tb;
       run_command(i % PORTS, OP_QUERY, chain_connection(round, 1'b0, i), '0, '0, 1'b1, "profile_query", status,
                   5'b10011);
     end
+
+    // read the profile registers back
     for (int i = 0; i < PROFILES; i++) begin
       check_profile_registers(i, "profile_registers");
     end
     $display("profiles: round %0d checked at %0t", round, $time);
   endtask
 
-  // One long round trip per connection on profile 15, through both rounds of commits. A second packet is
-  // acknowledged just after the cut, before the cut is due.
+  // Commit a target of 2^k to every row for k = 10 to 22, and take a round trip of 2 cycles on every row of every
+  // port. A target bit stuck at 0 turns the increase into a cut, which the cut counters show.
+  task automatic target_bits();
+    profile_t value;
+    for (int k = 10; k < 23; k++) begin
+      for (int i = 0; i < PROFILES; i++) begin
+        value = row_profile(i, 1);
+        value.target = 23'(1 << k);
+        commit_profile(i, value, "profile_target_bit", 1'b1);
+      end
+      fork
+        target_round_trips(0);
+        target_round_trips(1);
+        target_round_trips(2);
+        target_round_trips(3);
+        target_round_trips(4);
+        target_round_trips(5);
+        target_round_trips(6);
+        target_round_trips(7);
+      join
+    end
+  endtask
+
+  task automatic target_round_trips(input int p);
+    for (int i = 0; i < PROFILES; i++) begin
+      automatic int index = i;
+      fork
+        round_trip(p, chain_connection(1, 1'b1, index), 2, 1);
+      join_none
+    end
+    wait fork;
+  endtask
+
+  // Run one long round trip on profile 15 through both rounds of commits. A second packet is acknowledged just
+  // after the cut, before the next cut is due.
   task automatic long_round_trip(input int j, input int length);
     bit [22:0] first;
     bit [22:0] second;
@@ -2293,11 +2461,13 @@ module cce_tb;
       spare_sequence[p] = 23'h7F_FFFF;
     end
 
-    // profile 15 first, then its long round trips
+    // commit profile 15 first
     commit_profile(15, row_profile(15, 0), "profile_commit");
     for (int j = 0; j < 5; j++) begin
       quick_command((3 * j) % PORTS, OP_SETUP, 200 + j, 32'(packets(1500)), 32'd15, STATUS_DONE, "long_setup");
     end
+
+    // run the long round trips beside both rounds
     fork
       begin
         fork
@@ -2314,6 +2484,10 @@ module cce_tb;
         profile_round(1);
       end
     join
+    target_bits();
+    $display("profiles: target bits done at %0t", $time);
+
+    // query the long round trips
     for (int j = 0; j < 5; j++) begin
       query((3 * j) % PORTS, 200 + j, "long_round_trip");
     end
@@ -2406,6 +2580,8 @@ module cce_tb;
         watchdog_ns = 50000.0;
         test_cases();
       end
+      // Clock APB at 2.9 ns in the two runs of thousands of commands. The crossing is a full handshake, so
+      // only the latency of an access changes.
       "connections": begin
         apb_half_ns = 1.45;
         watchdog_ns = 300000.0;
