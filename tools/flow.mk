@@ -1,6 +1,7 @@
 # Tool commands and options
 
-THREADS ?= 6
+# The layouts repeat exactly at a fixed thread count
+THREADS ?= 8
 
 # Synthesis
 SYNTH = gatesyn tools/synth.tcl
