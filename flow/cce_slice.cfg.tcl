@@ -42,11 +42,15 @@ set channel_edge_pins {clk rst_n cfg_valid cfg_op* cfg_addr* cfg_data* cfg_ready
                        time_now* stat_events* scan_en}
 
 # Power grid
+# M5 straps 2.7 um apart keep every row's rails within 1.35 um of a strap of each net, and
+# over the SRAMs they stand 1.08 um apart. The M6 straps are the slice's supply pins.
 set rail_width 0.018
 set strap_m5_width 0.12
-set strap_m5_pitch 5.4
-set strap_m6_width 0.288
+set strap_m5_pitch 2.7
+set strap_m6_width 0.544
 set strap_m6_pitch 5.4
+set sram_strap_m5_width 0.12
+set sram_strap_m5_pitch 1.08
 
 # Scan
 # The exclusions keep reset synchronizer flops and synchronizer first stages off the chains.

@@ -23,10 +23,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 supply bars to the M5 straps that cross them
+# Lay closer M5 straps over the SRAMs, which draw most of the slice's current, and join
+# the SRAMs' M4 supply bars to them and them to the M6 straps
 define_pdn_grid -name srams -macro -cells $sram_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] \
   -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_m5_width -pitch $sram_strap_m5_pitch \
+  -offset [expr {$sram_strap_m5_pitch / 4}]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
