@@ -96,3 +96,5 @@ set picture_width 500
 set views $build/views
 set corner_libs [dict create slow $libs fast $fast_libs typical $::env(TYPICAL_LIBERTY)]
 set view_remove_cells {TAPCELL* FILLER* DECAP*}
+# Layers that the abstract leaves open to the top, where the slice has only its straps
+set open_layers {M6}

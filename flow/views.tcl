@@ -28,5 +28,41 @@ report_clock_latency -digits 1
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Leave the layers above the slice's signal layers open to the top's signals
+  # The slice routes signals on M2 to M5 and has only its supply straps on the layers
+  # above, which stand in the abstract as its VDD and VSS pins. The whole-area obstruction
+  # on those layers is taken out, so the top can route across the slice between the
+  # straps, at right angles to the slice's M5 wires.
+  set stream [open $views/$design.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  set in_obs 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    set word [string trim $line]
+    if {$word eq "OBS"} { set in_obs 1 }
+    if {$in_obs && [regexp {^LAYER (\S+) ;$} $word -> layer]} {
+      set dropping [expr {$layer in $open_layers}]
+      if {$dropping} {
+        incr dropped
+        continue
+      }
+    } elseif {$dropping && [string match "RECT *" $word]} {
+      continue
+    } else {
+      set dropping 0
+    }
+    if {$in_obs && $word eq "END"} { set in_obs 0 }
+    lappend kept $line
+  }
+  if {$dropped != [llength $open_layers]} {
+    error "found $dropped of the obstructions on $open_layers in the abstract"
+  }
+  set stream [open $views/$design.lef w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
 }
 puts "Wrote the $corner view of $design"
