@@ -25,9 +25,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Event ingress and grant handshake
+# An event or grant input may change up to 100 ps before the slice's mean arrival. The top
+# counts these ports from its own registers' mean, which at the fast corner stands 40 to
+# 50 ps before the slices' registers, and a hold buffer at the top would delay every
+# path from the pin, the long ones that flat timing holds to the port engines' trees
+# included. The slice delays only its short input paths instead.
 set port_inputs [get_ports {ev_valid ev_data[*] gr_ready}]
 set_input_delay {*}$outside -max 650 $port_inputs
-set_input_delay {*}$outside -min 0 $port_inputs
+set_input_delay {*}$outside -min -100 $port_inputs
 set port_outputs [get_ports {ev_ready gr_valid gr_data[*]}]
 set_output_delay {*}$outside -max 600 $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs
