@@ -112,6 +112,14 @@ set skew_plan 80
 set repair_setup_margin 60
 set hold_margin 15
 
+# ECO on the routed top
+# On its extraction the routed tree comes out faster at the fast corner than estimated at
+# global route, and the port budgets, which follow the registers' mean arrival, move with
+# it. The ECO repairs what that and the extraction leave, setup with room for the late
+# kit update and hold with the route's margin.
+set eco_setup_margin 30
+set eco_hold_margin $hold_margin
+
 # Routing
 # The central channel carries every bus between the west block and the slices and needs all
 # of its tracks, so the global router gets their full capacity.

@@ -20,7 +20,7 @@ TOP_PNR_ENV = FLOW_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NET
   SLICE_FAST_LIBERTY=$(SLICE_FAST_LIB)
 
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top \
-  cts-top route-top final-top picture-top check-top early-top equiv-top equiv-placed-top clean-top
+  cts-top route-top eco-top final-top picture-top check-top early-top equiv-top equiv-placed-top clean-top
 
 # $(call top_stage,OUTPUT,INPUT,SCRIPT)
 top_stage = $(call stage,$(TOP_BUILD)/$(1),$(2) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS) $(SLICE_LEF) $(SLICE_SLOW_LIB),$(TOP_PNR_ENV) $(PNR) flow/$(3).tcl,$(TOP_BUILD)/logs/$(3).log)
@@ -67,8 +67,13 @@ TOP_GDS_MERGE = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(
     -rd in_files="$(KIT_GDS) $(SLICE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
     -rd out_file=$(TOP_BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py
 
-final-top: route-top
-	$(call top_stage,final.def,$(TOP_BUILD)/routed.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_final)
+# Repair the last misses on the routed database, from its extraction
+eco-top: route-top
+	$(call top_stage,eco.odb,$(TOP_BUILD)/routed.odb $(FAST_LIBS) $(SLICE_FAST_LIB),eco)
+	@cat $(TOP_BUILD)/reports/eco_summary.rpt
+
+final-top: eco-top
+	$(call top_stage,final.def,$(TOP_BUILD)/eco.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_final)
 	$(call stage,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(SLICE_GDS) $(SLICE_LEF) $(KIT_LEFS) $(KIT_GDS),$(TOP_GDS_MERGE),$(TOP_BUILD)/logs/gds.log)
 	@cat $(TOP_BUILD)/reports/final_summary.rpt
 

@@ -7,7 +7,7 @@ define_corners slow fast
 foreach lef $lefs { read_lef $lef }
 foreach lib $libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/routed.odb
+read_db $build/eco.odb
 
 # Write the layout for sign-off and the GDS merge
 write_db $build/final.odb
