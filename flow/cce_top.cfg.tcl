@@ -119,6 +119,11 @@ set hold_margin 15
 # kit update and hold with the route's margin.
 set eco_setup_margin 30
 set eco_hold_margin $hold_margin
+# Sign-off read the scan enable's slew at 326 ps against the 320 ps limit on a buffer
+# with 40 scan flops, which the functional SDC holds constant for the flow
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_held_inputs {scan_en 0}
 
 # Routing
 # The central channel carries every bus between the west block and the slices and needs all

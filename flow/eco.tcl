@@ -39,12 +39,18 @@ proc cell_states {} {
 }
 
 # Take the fill out, lock every cell, and repair
+# Slew and capacitance are repaired with a margin, and with the case analysis of the held
+# inputs lifted: sign-off judges the slew of every net, one that a mode holds constant
+# too, and under case analysis the flow sees no transition there.
 remove_fillers
 set before [cell_states]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
+dict for {port value} $eco_held_inputs { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+dict for {port value} $eco_held_inputs { set_case_analysis $value [get_ports $port] }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
