@@ -7,19 +7,25 @@ hold are at the slow corner for setup and the fast corner for hold, in ps;
 ``signoff`` command. Area is the standard-cell area (the top's excludes the
 slices). ``signoff.csv`` holds the figures of the last recorded sign-off run.
 
-===  =====  =========================  ========  ======  ===  ======  ========  =====  ==========  ================
-Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  DRC    Area um2    Record
-===  =====  =========================  ========  ======  ===  ======  ========  =====  ==========  ================
-1    slice  synthesis, 128 and 256     8f0c6b0   n/a     n/a  n/a     n/a       n/a    7,891       01
-2    slice  detailed placement         e2c255a   +34.3   0    +7.3    n/a       n/a    7,147       02
-3    slice  routed, GDS, sign-off      a9e0ad0   +99.4   0    +10.8   0         0      7,469       03
-4    top    detailed placement         ad5f4ee   +105.7  0    +27.6   n/a       n/a    3,688       04
-5    top    global route, failed       e34614a   +106.5  0    +15.0   29% die   n/a    n/a         05
-6    top    routed, counters west      e34614a   +83.0   0    +13.2   0         0      n/a         05
-7    slice  trial grid, not kept       none      n/a     n/a  n/a     0         n/a    n/a         06
-8    top    global route, failed       none      n/a     n/a  n/a     26 edges  n/a    n/a         06
-9    top    routed, root delay         abbcd3b   +66.5   0    +13.3   0         0      n/a         07
-10   both   RTL freeze                 287a310   n/a     n/a  n/a     n/a       n/a    n/a         08
-===  =====  =========================  ========  ======  ===  ======  ========  =====  ==========  ================
+===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
+Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow   DRC    Area um2    Record
+===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
+1    slice  synthesis, 128 and 256     8f0c6b0   n/a     n/a  n/a     n/a        n/a    7,891       01
+2    slice  detailed placement         e2c255a   +34.3   0    +7.3    n/a        n/a    7,147       02
+3    slice  routed, GDS, sign-off      a9e0ad0   +99.4   0    +10.8   0          0      7,469       03
+4    top    detailed placement         ad5f4ee   +105.7  0    +27.6   n/a        n/a    3,688       04
+5    top    global route, failed       e34614a   +106.5  0    +15.0   29% die    n/a    n/a         05
+6    top    routed, counters west      e34614a   +83.0   0    +13.2   0          0      n/a         05
+7    slice  trial grid, not kept       none      n/a     n/a  n/a     0          n/a    n/a         06
+8    top    global route, failed       none      n/a     n/a  n/a     26 edges   n/a    n/a         06
+9    top    routed, root delay         abbcd3b   +66.5   0    +13.3   0          0      n/a         07
+10   both   RTL freeze                 287a310   n/a     n/a  n/a     n/a        n/a    n/a         08
+11   slice  new grid, sign-off PASS    ffa054d   +70.0   0    +11.8   0          0      7,501       09
+12   top    global route, failed       none      n/a     n/a  n/a     117 edges  n/a    n/a         09
+13   top    rail stacks thinned        none      n/a     n/a  n/a     0 to 12    1      n/a         09
+14   top    open M6, ECO, PASS         cacdc77   +90.5   0    +17.6   0          0      4,154       09
+===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
-Not yet run: the late kit update's ECO and its dry run.
+Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
+top's grid, of which the figures are those of the one that reached detailed
+routing. Not yet run: the late kit update's ECO and its dry run.
