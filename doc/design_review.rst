@@ -91,8 +91,9 @@ Serious
        from the top's vias to a column was counted at neither level.
      - 0.6% slice, 1.9% top; M8 and M9 densest over the SRAM columns; the
        slice's drop measured from the top's via sites.
-     - Sign-off IR drop at both levels with these sources (runs, IR drop
-       record): top 0.58%, sum 1.22%; the slice's 0.74% is still open.
+     - Sign-off IR drop at both levels with these sources (run table, runs
+       11 and 14): slice 0.19% VDD and 0.30% VSS, top 1.23% and 1.13% with
+       every slice's current, sum 1.41% and 1.43% (own check).
    * - R13
      - A path with an SLVT drive-1 flop and two AOI22 cells loses 52 to 71 ps
        after the kit update.
@@ -133,13 +134,15 @@ Minor
      - The SRAM has one typical view and a 50 ps hold; 96 SRAM clock pins.
      - Hold buffers and clock pins budgeted; SRAM figures marked as
        estimates.
-     - Hold at the fast corner after routing: +10.8 ps slice, +12.4 ps top
-       (sign-off).
+     - Hold at the fast corner after routing: +11.8 ps slice, +17.6 ps top
+       (sign-off, runs 11 and 14).
    * - R19
      - A fixed 600 ps external clock broke output hold at the fast corner.
      - The port engines' virtual clock takes their tree delay at each corner.
      - The flat-timing port check at both corners (runs, port engines
-       record): it found the gap, and passes since the root delay.
+       record): it found the gap, and passes since the root delay; on the
+       layouts of run 14 with 30.3 ps of input setup at SS and 71.0 ps of
+       output hold at FF.
 
 Second reading
 --------------

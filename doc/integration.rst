@@ -81,6 +81,13 @@ release command once its scheduler has stopped reporting events for it.
 Power
 -----
 
+A slice's abstract leaves M6 open between its supply straps, and the top's
+signals cross the slices there and on M7, at right angles to the slices' M5
+wires. Neither level's extraction sees the other's wires where they cross, so
+the crossing capacitance is in no timing view. In the routed top of
+run 14 of the run table 854 nets cross slices with 19.5 mm of M6 and 5.3 mm of M7,
+about 1% of the M6 tracks over the slices.
+
 The top's M8 and M9 mesh feeds every slice's M6 straps through via stacks,
 densest over the SRAM columns, which draw most of the current (5 mW per SRAM
 is assumed). Bumps are expected at one VDD and one VSS in every 40 x 40 um.

@@ -424,8 +424,15 @@ The port engines launch and capture the event and grant interfaces through
 their own trees of 600 ps at the slow corner. A block whose registers see the
 clock earlier loses the difference from every input's budget, so delay
 buffers between the top's clock pin and the root of its tree bring the latest
-sink to about 585 ps at the slow corner. They move every sink alike, leave
-the skew as it is, and are not counted against the trunk's 300 ps.
+sink as near 585 ps at the slow corner as whole buffers of about 33 ps allow.
+They move every sink alike, leave the skew as it is, and are not counted
+against the trunk's 300 ps.
+
+The routed tree is faster at the fast corner than its estimate at global
+routing, and the port budgets, which follow the registers' mean arrival, move
+with it. A timing ECO on the routed database repairs what that and the
+extraction leave, with the flow's hold margin and a setup margin of 30 ps,
+and repairs slew with ``scan_en`` free of its case analysis.
 
 Floorplan
 ---------
@@ -443,8 +450,17 @@ pins on M4 tracks. The columns are derived from ``CONNECTIONS`` (two state
 SRAMs for every 128 connections). Event, grant and scan pins are on the north
 (port) edge, and the ``cfg_``, ``rsp_``, ``time_``, ``stat_``, reset, scan
 enable and clock pins on the south (channel) edge, the clock at its middle.
-Signals use M1 to M5. The grid has M1 and M2 rails and M5 and M6 straps, and
-the slice's supply pins are its M6 straps.
+Signals use M1 to M5. The grid has M1 and M2 rails, M5 straps 2.7 um apart
+(1.08 um over the SRAMs, whose M4 supply bars join them) and M6 straps 0.544
+um wide and 5.4 um apart, which are the slice's supply pins. The slice's
+abstract blocks M1 to M5 over its whole area and on M6 only its straps, so
+the top's signals may cross a slice on M6 between the straps and on M7.
+
+The event and grant inputs may change up to 100 ps before the slice's mean
+clock arrival (``set_input_delay -min -100``), so that the slice, and not the
+top, delays its short input paths for hold: a delay on the top's input net
+would also lengthen the long paths from the pin that the port engines' trees
+bound (see Clocking).
 
 The top's die follows from the slice: four slices and three channels of
 12.0 um across, a west region of 30.2 um and the core margin make 520.2 um,
@@ -454,9 +470,12 @@ row, west to east, the south row mirrored about the x axis so that every
 port edge faces its die edge. The west region holds the APB slave, the
 register file, the time base and the 64 counters, whose read path then stays
 local. The central channel holds the configuration and response registers
-and the clock trunk. The top routes signals on M1 to M7, and its M8 and M9
-mesh reaches every M6 strap of every slice through via stacks, four times
-closer over the SRAM columns.
+and the clock trunk. The top routes signals on M1 to M7, across the slices on
+M6 and M7 only, and its M8 and M9 mesh reaches every M6 strap of every slice
+through via stacks, four times closer over the SRAM columns. The buses between
+the west region and the slices fill the central channel's horizontal tracks
+(global routing overflowed there with the slices closed on M6), so the
+longer ones run over the slices on M6.
 
 Sizes
 -----
