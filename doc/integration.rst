@@ -84,8 +84,8 @@ Power
 A slice's abstract leaves M6 open between its supply straps, and the top's
 signals cross the slices there and on M7, at right angles to the slices' M5
 wires. Neither level's extraction sees the other's wires where they cross, so
-the crossing capacitance is in no timing view. In the routed top of
-run 14 of the run table 854 nets cross slices with 19.5 mm of M6 and 5.3 mm of M7,
+the crossing capacitance is in no timing view. In the routed top of run 14
+of the run table, 855 nets cross slices with 19.5 mm of M6 and 5.3 mm of M7,
 about 1% of the M6 tracks over the slices.
 
 The top's M8 and M9 mesh feeds every slice's M6 straps through via stacks,

@@ -44,8 +44,8 @@ in the central channel::
 All the overflow lay between x = 110 and 140 um, across the whole height of
 the channel, where the buses to and from the six slices further east pass
 slice 0 and slice 4's own pins. A count of the placed nets that span x = 130
-um gave 587, against about 26 horizontal tracks a gcell edge over the
-channel's 21 gcell rows: 241 of them buffered long wires, the rest
+um gave about 580, against about 26 horizontal tracks a gcell edge over the
+channel's 21 gcell rows: about 240 of them buffered long wires, the rest
 configuration data, response data, time and counter pulses.
 
 Trials, each judged at global routing on the same slice:
@@ -64,7 +64,7 @@ The thinned rail stacks gained tracks but left walls at the kept straps, and
 each step of thinning lengthened the rails that feed the channel's clock
 buffers. The slice has no signal on M6, only its supply straps, so its
 abstract now blocks M6 only at the straps (commit 7a1ece4), and the longer
-buses run over the slices on M6. In the routed top 854 nets cross the slices,
+buses run over the slices on M6. In the routed top 855 nets cross the slices,
 with 19.5 mm of M6 and 5.3 mm of M7 over them, about 1% of the M6 tracks
 there. Neither level's extraction sees the other's wires where they cross,
 which the integration notes list.
