@@ -24,3 +24,8 @@ uncertainty_ns = [0.010, 0.040]
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.0
+
+# Outline at 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16969

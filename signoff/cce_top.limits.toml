@@ -1,7 +1,7 @@
 # cce_top: eight slices, the APB register file, the time base and the per-port counters
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 17000
 
 [limits]
 ir_drop_pct = 1.9
@@ -56,3 +56,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.0
+
+# Outline of the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 172771
