@@ -6,7 +6,7 @@ CHECK_TIME_LIMIT = timeout 1800
 SIGNOFF_RUNS = build/signoff
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-flat-timing check-cells check-cells-slice check-cells-top check-ir-sum check-scan check-scan-slice \
+.PHONY: check-crossing check-flat-timing check-cells check-cells-slice check-cells-top check-ir-sum check-scan check-scan-slice \
   check-scan-top check-xprop check-selftest
 
 # A full sign-off run's layout, netlist and parasitics where one exists, else the flow's own
@@ -34,10 +34,48 @@ FLAT_SESSIONS = func:slow shift:slow func:fast shift:fast
 FLAT_FUNC_SDC = $(TOP_FUNC_SDC)
 FLAT_SHIFT_SDC = constraints/$(TOP)_shift.sdc
 
+# The top's wires that cross the slices load the nets of both levels, and neither level's
+# extraction sees the other. Each such net gets the load that the extraction rules give
+# for its crossings, spread over its load pins, in a copy of its level's parasitics.
+CROSSING = $(CHECKS)/crossing
+CROSSING_LOADS ?= $(CROSSING)/loads.csv
+SLICE_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Leave FLAT_CROSSING at 1: 0 times the layouts without the crossing load, for comparison
+FLAT_CROSSING ?= 1
+
+check-crossing:
+	@mkdir -p $(CROSSING)
+	@echo "Measuring the load of the top's wires over the slices"
+	@python3 scripts/crossing_load.py measure --top-def $(TOP_CHECK_DEF) --slice-def $(SLICE_CHECK_DEF) \
+	  --tech-lef $(TECH_LEF) --rules $(RCX_RULES) --out $(CROSSING)/loads.csv --summary $(CROSSING)/summary.txt \
+	  2>&1 | tee $(CROSSING)/measure.log
+	@grep -qx PASS $(CROSSING)/measure.log
+
+# $(call crossing_spef,LEVEL,SPEF,OUTPUT)
+crossing_spef = python3 scripts/crossing_load.py annotate --loads $(CROSSING_LOADS) --level $(1) --spef $(2) \
+  --out $(3) > $(3).log 2>&1 && tail -1 $(3).log | grep -qx PASS && head -1 $(3).log || { tail -3 $(3).log; failed=1; }
+
 check-flat-timing:
-	@mkdir -p $(FLAT)
+	@mkdir -p $(FLAT)/spef
 	@rm -f $(FLAT)/insertion_mean_slow.txt
 	@failed=0; \
+	if [ $(FLAT_CROSSING) = 1 ] && [ $(CROSSING_LOADS) = $(CROSSING)/loads.csv ]; then \
+	  $(SUBMAKE) check-crossing || failed=1; \
+	fi; \
+	if [ $(FLAT_CROSSING) = 1 ]; then \
+	  echo "Adding the crossing load of $(CROSSING_LOADS) to the parasitics"; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then slice_spef=$(SLICE_CHECK_SPEF_SLOW); top_spef=$(TOP_CHECK_SPEF_SLOW); \
+	    else slice_spef=$(SLICE_CHECK_SPEF_FAST); top_spef=$(TOP_CHECK_SPEF_FAST); fi; \
+	    $(call crossing_spef,$(TOP),$$top_spef,$(FLAT)/spef/$(TOP)_$$corner.spef); \
+	    for instance in $(SLICE_INSTANCES); do \
+	      $(call crossing_spef,$$instance,$$slice_spef,$(FLAT)/spef/$${instance}_$$corner.spef); \
+	    done; \
+	  done; \
+	fi; \
 	for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%:*}; \
 	  corner=$${session#*:}; \
@@ -46,8 +84,14 @@ check-flat-timing:
 	  else \
 	    libs="$(FAST_LIBERTY)"; slice_spef=$(SLICE_CHECK_SPEF_FAST); top_spef=$(TOP_CHECK_SPEF_FAST); \
 	  fi; \
+	  crossing_loads=$(CROSSING_LOADS); \
+	  if [ $(FLAT_CROSSING) = 1 ]; then \
+	    slice_spef=$(FLAT)/spef/%s_$$corner.spef; top_spef=$(FLAT)/spef/$(TOP)_$$corner.spef; \
+	  else \
+	    echo "The crossing load is left out of this run"; \
+	  fi; \
 	  if [ $$mode = func ]; then sdc=$(FLAT_FUNC_SDC); else sdc=$(FLAT_SHIFT_SDC); fi; \
-	  MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=$$sdc SLICE_SPEF=$$slice_spef TOP_SPEF=$$top_spef \
+	  MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=$$sdc SLICE_SPEF=$$slice_spef TOP_SPEF=$$top_spef CROSSING_LOADS=$$crossing_loads \
 	    SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) REPORT_DIR=$(FLAT) \
 	    THREADS=$(CHECK_THREADS) $(CHECK_TIME_LIMIT) $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT)/$${mode}_$$corner.log \
 	    | $(PNR_PROGRESS) || failed=1; \
@@ -171,6 +215,13 @@ check-selftest: $(CELL_MODELS)
 	  --instance u_slice0 --pin ev_valid --buffers 60 || failed=1; \
 	$(call expect_failure,flat_ports,^FAIL port inputs setup,$(SUBMAKE) check-flat-timing FLAT_SESSIONS=func:slow \
 	  FLAT=$(SELFTEST)/flat_ports TOP_CHECK_NETLIST=$(SELFTEST)/slow_event.v); \
+	$(SUBMAKE) check-crossing CROSSING=$(SELFTEST)/crossing > $(SELFTEST)/crossing.log 2>&1 || failed=1; \
+	awk -F, 'NR == 1 { print; next } { printf "%s,%s,%.4f\n", $$1, $$2, $$3 * 50 }' \
+	  $(SELFTEST)/crossing/loads.csv > $(SELFTEST)/heavy_loads.csv || failed=1; \
+	$(call expect_failure,flat_crossing,^FAIL setup,$(SUBMAKE) check-flat-timing FLAT_SESSIONS=func:slow \
+	  FLAT=$(SELFTEST)/flat_crossing CROSSING_LOADS=$(SELFTEST)/heavy_loads.csv); \
+	$(call expect_failure,crossing_level,^FAIL no load of u_slice9,python3 scripts/crossing_load.py annotate \
+	  --loads $(SELFTEST)/crossing/loads.csv --level u_slice9 --spef $(TOP_CHECK_SPEF_SLOW) --out $(SELFTEST)/no_level.spef); \
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(SLICE_PLACED_DEF) > $(SELFTEST)/all_slvt.def || failed=1; \
 	$(call expect_failure,cells_slvt,^FAIL SLVT,$(SUBMAKE) check-cells-slice CELLS=$(SELFTEST)/cells \
 	  SLICE_PLACED_DEF=$(SELFTEST)/all_slvt.def SLICE_CHECK_DEF=$(SELFTEST)/all_slvt.def); \

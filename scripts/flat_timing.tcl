@@ -11,8 +11,16 @@ set sdc $::env(SDC)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
 puts "Flat timing of cce_top, $mode mode, $corner corner"
 
+# Name each slice's own parasitics
+# A file name with %s takes the instance's name, for parasitics that carry the load of the
+# top's wires over that instance.
+set slice_spefs {}
+foreach slice $slices {
+  dict set slice_spefs $slice [string map [list %s $slice] $slice_spef]
+}
+
 # Stop on a missing input
-foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $sdc] {
+foreach file [concat [list $top_netlist $top_spef $slice_netlist $sdc] [dict values $slice_spefs]] {
   if {![file exists $file]} {
     puts "FAIL missing input $file"
     puts FAIL
@@ -34,7 +42,7 @@ puts "Reading the parasitics of cce_top"
 read_spef $top_spef
 foreach slice $slices {
   puts "Reading the parasitics of $slice"
-  read_spef -path $slice $slice_spef
+  read_spef -path $slice [dict get $slice_spefs $slice]
 }
 
 # Constrain the built tree
@@ -184,6 +192,44 @@ if {$mode eq "func"} {
     }
     report_checks -$direction [get_clocks engine] -path_delay $side -digits 1 >> ${prefix}_ports.rpt
   }
+}
+
+# Time the paths through the most loaded crossing nets
+if {[info exists ::env(CROSSING_LOADS)] && $::env(CROSSING_LOADS) ne ""} {
+  set stream [open $::env(CROSSING_LOADS)]
+  gets $stream
+  set loads {}
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] level net added
+    set name [expr {$level eq "cce_top" ? $net : "$level/$net"}]
+    lappend loads [list $name $added]
+  }
+  close $stream
+  set sorted [lsort -real -decreasing -index 1 $loads]
+  set top_nets [lsearch -all -inline -not -regexp $sorted {^u_slice}]
+  set slice_nets [lsearch -all -inline -regexp $sorted {^u_slice}]
+  set stream [open ${prefix}_crossing.rpt w]
+  foreach entry [concat [lrange $top_nets 0 9] [lrange $slice_nets 0 9]] {
+    lassign $entry name added
+    set nets [get_nets -quiet $name]
+    if {![llength $nets]} {
+      puts "FAIL crossing net $name is not in the linked design"
+      lappend failures crossing
+      continue
+    }
+    set line [format "crossing net %s +%.2f fF:" $name $added]
+    foreach side {max min} {
+      set paths [find_timing_paths -through $nets -path_delay $side]
+      if {[llength $paths]} {
+        append line [format " %s slack %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
+      } else {
+        append line " [expr {$side eq "max" ? "setup" : "hold"}] unconstrained"
+      }
+    }
+    puts $stream $line
+  }
+  close $stream
+  puts "Wrote the slack through the most loaded crossing nets of each level to ${prefix}_crossing.rpt"
 }
 
 # Close with the verdict
