@@ -487,3 +487,22 @@ carried to stage M are most of them), about 9,100 flip-flops in all, and six
 ``fakeregfile_128x64`` SRAMs: four for the state (two banks of two) and two
 for the ring. State SRAMs scale with
 ``CONNECTIONS`` (two per 128 connections), the ring does not.
+
+Late kit update
+---------------
+
+The late kit update is read as follows. A cell is banned when it is an SLVT
+cell of drive x1 (the ``x1`` drive in its name, so fractional drives such as
+``xp33`` and ``xp5`` stay allowed), or an AOI or OAI cell with four or more
+input pins in its Liberty view (``AOI22``, ``AOI211`` and ``OAI31`` are banned,
+``AOI21`` and ``OAI21`` are not). The list is generated from the kit's Liberty
+files by script, never typed in. Wire capacitance rises by 8% on M1 to M7, in
+the placement estimates and in every capacitance of the extraction rules for
+those layers, and M8, M9 and every resistance stay as they are.
+
+The frozen design is built with the kit as it is and bans nothing. The ECO
+replaces every banned instance on each level's routed database, repairs what
+the higher capacitance costs, and keeps the floorplan, pins, SRAMs, slice
+instances and the clock tree's structure. Beyond the banned instances, at
+most 5% of the standard-cell instances of a level may be resized, replaced or
+moved.
