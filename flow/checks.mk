@@ -125,10 +125,18 @@ check-cells-top:
 	$(call check_cells,$(TOP),final,$(TOP_CHECK_DEF)); \
 	$(call verdict,cells of $(TOP))
 
+# Count the whole engine's routed cells, eight slices and the top
 check-cells:
 	@failed=0; \
 	$(SUBMAKE) check-cells-slice || failed=1; \
 	$(SUBMAKE) check-cells-top || failed=1; \
+	slice=$$(sed -n 's/^logic cells \([0-9]*\):.*/\1/p' $(CELLS)/$(SLICE)_final.log); \
+	top=$$(sed -n 's/^logic cells \([0-9]*\):.*/\1/p' $(CELLS)/$(TOP)_final.log); \
+	if [ -n "$$slice" ] && [ -n "$$top" ]; then \
+	  echo "engine cells $$((8 * slice + top)) (8 x $$slice in the slices, $$top in the top)"; \
+	else \
+	  echo "FAIL no routed cell count of a level"; failed=1; \
+	fi; \
 	$(call verdict,cells)
 
 # IR drop of the two levels, from their last full sign-off runs
