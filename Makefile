@@ -172,7 +172,8 @@ power-sources: pdn-top
 	  TOP_PDN_DB=$(TOP_BUILD)/pdn.odb SLICE_SOURCES=signoff/cce_slice.sources.toml TOP_SOURCES=signoff/cce_top.sources.toml \
 	  $(PNR) flow/power_sources.tcl,$(TOP_BUILD)/logs/power_sources.log)
 
-# Continuous integration, a target a step; .ci/run calls each and counts them
+# Continuous integration, a target a step; .ci/run runs them side by side where they
+# don't depend on one another, and counts them
 CI_OUT = build/ci
 CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early ci-top-early
 .PHONY: ci $(CI_STEPS)
@@ -180,8 +181,8 @@ CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence
 ci: $(CI_STEPS)
 
 # Bench, coverage and mutants on the RTL
-# Bench runs and mutants spread over more cores than the layout's pinned count
-CI_JOBS ?= 14
+# The two levels' bench and mutant runs go side by side, and share the cores.
+CI_JOBS ?= 7
 
 ci-slice-function:
 	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
