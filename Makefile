@@ -127,6 +127,33 @@ views-slice: final-slice
 	$(call stage,$(SLICE_VIEWS)/$(SLICE)_typical.lib,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES) $(TYPICAL_LIBS),$(SLICE_PNR_ENV) CORNER=typical $(PNR) flow/views.tcl,$(SLICE_BUILD)/logs/views_typical.log)
 	@ls $(SLICE_VIEWS)
 
+# Hand-off views of each level: GDS, abstract, timing models, netlist, parasitics and
+# constraints by mode. The kit has one set of extraction rules, so the parasitics of the
+# three corners are one extraction.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = SS:slow TT:typical FF:fast
+
+# $(call mode_sdc,LEVEL BUILD,LEVEL ENV,LEVEL,MODE)
+mode_sdc = $(call stage,$(1)/views/$(3)_$(4).sdc,$(1)/final.def $(1)/views/$(3).spef constraints/$(3)_$(4).sdc flow/mode_sdc.tcl $(PNR_FILES) $(SLOW_LIBS),$(2) MODE=$(4) MODE_SDC=constraints/$(3)_$(4).sdc $(PNR) flow/mode_sdc.tcl,$(1)/logs/sdc_$(4).log)
+
+# $(call handoff,LEVEL BUILD,LEVEL,CONFIGURATION)
+handoff = mkdir -p $(HANDOFF)/$(3)/$(2) && \
+  cp $(1)/final.gds $(1)/views/$(2).lef $(1)/views/$(2).v $(1)/views/$(2)_func.sdc $(1)/views/$(2)_shift.sdc $(HANDOFF)/$(3)/$(2)/ && \
+  for pair in $(HANDOFF_CORNERS); do \
+    cp $(1)/views/$(2)_$${pair\#*:}.lib $(HANDOFF)/$(3)/$(2)/$(2)_$${pair%:*}.lib && \
+    cp $(1)/views/$(2).spef $(HANDOFF)/$(3)/$(2)/$(2)_$${pair%:*}.spef || exit 1; \
+  done && \
+  mv $(HANDOFF)/$(3)/$(2)/final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds && ls $(HANDOFF)/$(3)/$(2)
+
+.PHONY: views
+views: views-slice views-top
+	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
+	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),shift)
+	$(call mode_sdc,$(TOP_BUILD),$(TOP_PNR_ENV),$(TOP),func)
+	$(call mode_sdc,$(TOP_BUILD),$(TOP_PNR_ENV),$(TOP),shift)
+	@$(call handoff,$(SLICE_BUILD),$(SLICE),frozen)
+	@$(call handoff,$(TOP_BUILD),$(TOP),frozen)
+
 # Draw the routed slice for the README
 picture-slice: final-slice
 	$(call stage,$(SLICE_BUILD)/layout.png,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) flow/picture.tcl,$(SLICE_PNR_ENV) DEF=$(SLICE_BUILD)/final.def PICTURE=$(SLICE_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(SLICE_BUILD)/logs/picture.log)

@@ -20,7 +20,7 @@ TOP_PNR_ENV = FLOW_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NET
   SLICE_FAST_LIBERTY=$(SLICE_FAST_LIB)
 
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top \
-  cts-top route-top eco-top final-top picture-top check-top early-top equiv-top equiv-placed-top clean-top
+  cts-top route-top eco-top final-top views-top picture-top check-top early-top equiv-top equiv-placed-top clean-top
 
 # $(call top_stage,OUTPUT,INPUT,SCRIPT)
 top_stage = $(call stage,$(TOP_BUILD)/$(1),$(2) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS) $(SLICE_LEF) $(SLICE_SLOW_LIB),$(TOP_PNR_ENV) $(PNR) flow/$(3).tcl,$(TOP_BUILD)/logs/$(3).log)
@@ -76,6 +76,18 @@ final-top: eco-top
 	$(call top_stage,final.def,$(TOP_BUILD)/eco.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_FAST_LIB),top_final)
 	$(call stage,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(SLICE_GDS) $(SLICE_LEF) $(KIT_LEFS) $(KIT_GDS),$(TOP_GDS_MERGE),$(TOP_BUILD)/logs/gds.log)
 	@cat $(TOP_BUILD)/reports/final_summary.rpt
+
+# Write the top's own views, one corner a session
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_ENV = $(TOP_PNR_ENV) SLICE_TYPICAL_LIBERTY=$(SLICE_VIEWS)/$(SLICE)_typical.lib
+TOP_VIEW_FILES = $(TOP_BUILD)/final.def $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/views.tcl flow/top_views.tcl $(PNR_FILES) \
+  $(SLICE_VIEWS)/$(SLICE)_slow.lib $(SLICE_VIEWS)/$(SLICE)_fast.lib $(SLICE_VIEWS)/$(SLICE)_typical.lib
+
+views-top: final-top
+	$(call stage,$(TOP_VIEWS)/$(TOP)_slow.lib,$(TOP_VIEW_FILES) $(SLOW_LIBS),$(TOP_VIEW_ENV) CORNER=slow $(PNR) flow/top_views.tcl,$(TOP_BUILD)/logs/views_slow.log)
+	$(call stage,$(TOP_VIEWS)/$(TOP)_fast.lib,$(TOP_VIEW_FILES) $(FAST_LIBS),$(TOP_VIEW_ENV) CORNER=fast $(PNR) flow/top_views.tcl,$(TOP_BUILD)/logs/views_fast.log)
+	$(call stage,$(TOP_VIEWS)/$(TOP)_typical.lib,$(TOP_VIEW_FILES) $(TYPICAL_LIBS),$(TOP_VIEW_ENV) CORNER=typical $(PNR) flow/top_views.tcl,$(TOP_BUILD)/logs/views_typical.log)
+	@ls $(TOP_VIEWS)
 
 # Draw the routed top for the README
 picture-top: final-top

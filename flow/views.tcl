@@ -1,4 +1,4 @@
-# Slice timing model and abstract
+# Timing model and abstract
 
 source $::env(FLOW_CONFIG)
 
@@ -28,6 +28,8 @@ report_clock_latency -digits 1
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+if {$corner eq "slow" && [info exists open_layers]} {
 
   # Leave the layers above the slice's signal layers open to the top's signals
   # The slice routes signals on M2 to M5 and has only its supply straps on the layers
