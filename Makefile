@@ -12,6 +12,9 @@ include flow/top.mk
 # The project's own checks beside sign-off
 include flow/checks.mk
 
+# The late kit update's ECO
+include eco/eco.mk
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS
 
