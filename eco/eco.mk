@@ -7,7 +7,7 @@ ECO_ESTIMATES = $(ECO_KIT)/setRC.tcl
 KIT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_ESTIMATES = $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: eco-kit eco-rules-check test-eco-rules-check
+.PHONY: eco-kit eco-rules-check test-eco-rules-check eco-dry-slice eco-dry-top equiv-eco-dry-slice
 
 # Banned masters, scaled extraction rules and estimates
 eco-kit:
@@ -46,3 +46,34 @@ test-eco-rules-check: final-slice
 .PHONY: eco-rules-check-unscaled
 eco-rules-check-unscaled:
 	$(call rules_check,$(KIT_RULES),$(KIT_ESTIMATES),$(ECO_KIT)/selftest)
+
+# Dry run of the ECO on a copy of a level's final database
+ECO_FILES = eco/eco.tcl $(BANNED_CELLS) $(ECO_RULES) $(ECO_ESTIMATES) $(PNR_FILES) $(SLOW_LIBS) $(FAST_LIBS)
+ECO_TIMING_FILES = eco/eco_timing.tcl $(ECO_ESTIMATES) $(PNR_FILES) $(SLOW_LIBS) $(FAST_LIBS)
+eco_env = ECO_DIR=$(1) ECO_DB=$(1)/routed.odb BANNED_CELLS=$(BANNED_CELLS) ECO_RULES=$(ECO_RULES) \
+  ECO_ESTIMATES=$(ECO_ESTIMATES)
+
+# $(call eco_dry,LEVEL ENVIRONMENT,LEVEL BUILD,CONFIG,FUNCTIONAL SDC,SHIFT SDC,EXTRA INPUTS)
+define eco_dry
+	$(call stage,$(2)/eco_dry/eco.def,$(2)/final.odb $(3) $(4) $(ECO_FILES) $(6),cp $(2)/final.odb $(2)/eco_dry/routed.odb && $(1) $(call eco_env,$(2)/eco_dry) $(PNR) eco/eco.tcl,$(2)/eco_dry/logs/eco.log)
+	$(call stage,$(2)/eco_dry/reports/func_before.rpt,$(2)/eco_dry/eco.def $(3) $(4) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),routed.odb,before.spef,$(4),func_before) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/func_before.log)
+	$(call stage,$(2)/eco_dry/reports/shift_before.rpt,$(2)/eco_dry/eco.def $(3) $(5) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),routed.odb,before.spef,$(5),shift_before) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/shift_before.log)
+	$(call stage,$(2)/eco_dry/reports/func_after.rpt,$(2)/eco_dry/eco.def $(3) $(4) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),eco.odb,eco.spef,$(4),func_after) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/func_after.log)
+	$(call stage,$(2)/eco_dry/reports/shift_after.rpt,$(2)/eco_dry/eco.def $(3) $(5) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),eco.odb,eco.spef,$(5),shift_after) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/shift_after.log)
+	@cat $(2)/eco_dry/reports/eco_summary.rpt $(foreach run,func_before func_after shift_before shift_after,$(2)/eco_dry/reports/$(run).rpt)
+endef
+
+# $(call eco_timing_env,LEVEL BUILD,DATABASE,PARASITICS,SDC,LABEL)
+eco_timing_env = DB=$(1)/eco_dry/$(2) SPEF=$(1)/eco_dry/$(3) SDC=$(4) LABEL=$(5) REPORT=$(1)/eco_dry/reports/$(5).rpt \
+  ECO_ESTIMATES=$(ECO_ESTIMATES)
+
+eco-dry-slice: eco-kit final-slice
+	$(call eco_dry,$(SLICE_PNR_ENV),$(SLICE_BUILD),$(SLICE_CONFIG),$(SLICE_FUNC_SDC),$(SLICE_SHIFT_SDC))
+
+# The top is timed with the slice's current views
+eco-dry-top: eco-kit final-top
+	$(call eco_dry,$(TOP_PNR_ENV),$(TOP_BUILD),$(TOP_CONFIG),$(TOP_FUNC_SDC),constraints/$(TOP)_shift.sdc,$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB))
+
+# Prove the slice after the dry run, scan included, equal to its RTL
+equiv-eco-dry-slice: eco-dry-slice
+	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BUILD)/eco_dry/eco.v,$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_BUILD)/eco_dry/equivalence)
