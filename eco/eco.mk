@@ -7,7 +7,7 @@ ECO_ESTIMATES = $(ECO_KIT)/setRC.tcl
 KIT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_ESTIMATES = $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: eco-kit eco-rules-check test-eco-rules-check eco-dry-slice eco-dry-top equiv-eco-dry-slice
+.PHONY: eco-kit eco-rules-check test-eco-rules-check eco-dry-slice eco-dry-top equiv-eco-dry-slice equiv-eco-dry-top
 
 # Banned masters, scaled extraction rules and estimates
 eco-kit:
@@ -77,3 +77,7 @@ eco-dry-top: eco-kit final-top
 # Prove the slice after the dry run, scan included, equal to its RTL
 equiv-eco-dry-slice: eco-dry-slice
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BUILD)/eco_dry/eco.v,$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_BUILD)/eco_dry/equivalence)
+
+# Prove the top after the dry run equal to its RTL, the slices as black boxes
+equiv-eco-dry-top: eco-dry-top
+	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/eco_dry/eco.v,$(TOP_BUILD)/synth/stages,,$(TOP_BUILD)/eco_dry/equivalence,$(SLICE),clk apb_clk)
