@@ -24,8 +24,11 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 12   top    global route, failed       none      n/a     n/a  n/a     117 edges  n/a    n/a         09
 13   top    rail stacks thinned        none      n/a     n/a  n/a     0 to 12    1      n/a         09
 14   top    open M6, ECO, PASS         cacdc77   +90.5   0    +17.6   0          0      4,154       09
+15   slice  kit update ECO, dry run    d47ebc3   +33.0   0    +13.5   n/a        0      7,529       10
+16   top    kit update ECO, dry run    d47ebc3   +70.2   0    +18.0   n/a        0      4,156       10
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
 top's grid, of which the figures are those of the one that reached detailed
-routing. Not yet run: the late kit update's ECO and its dry run.
+routing. Runs 15 and 16 give the flow's figures on extraction with the
+update's scaled rules.
