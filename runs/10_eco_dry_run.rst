@@ -114,10 +114,11 @@ Standard-cell area, before / after (um2)         7,501 / 7,529       4,154 / 4,1
 
 The 206 cells added at the slice beyond the repairs are the inverters of the
 decomposed cells, and so are 47 at the top. The setup repair also resized 57
-cells, all of them new or in place of banned ones. The die, the pins, the SRAMs and the slices stand where
-they stood, and every clock net keeps its pins (398 at the slice, 271 at the
-top). Both results are equivalent to the RTL (eqcheck, scan enable held low,
-the slices as black boxes at the top).
+cells, all of them new or in place of banned ones. The die, the pins, the
+SRAMs and the slices stand where they stood, and every clock net keeps its
+pins (398 at the slice, 271 at the top). Both results are equivalent to the
+RTL (equivalence check, scan enable held low, the slices as black boxes at
+the top).
 
 At the slice, the extraction with the scaled rules alone costs 0.7 ps of
 setup (68.4 to 67.7 ps on the flow's own extraction). The cell swap costs
