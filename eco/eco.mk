@@ -7,7 +7,8 @@ ECO_ESTIMATES = $(ECO_KIT)/setRC.tcl
 KIT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_ESTIMATES = $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: eco-kit eco-rules-check test-eco-rules-check eco-dry-slice eco-dry-top equiv-eco-dry-slice equiv-eco-dry-top
+.PHONY: eco-kit eco-rules-check test-eco-rules-check eco-dry-slice eco-dry-top equiv-eco-dry-slice equiv-eco-dry-top \
+  test-eco-verdict
 
 # Banned masters, scaled extraction rules and estimates
 eco-kit:
@@ -61,6 +62,7 @@ define eco_dry
 	$(call stage,$(2)/eco_dry/reports/func_after.rpt,$(2)/eco_dry/eco.def $(3) $(4) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),eco.odb,eco.spef,$(4),func_after) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/func_after.log)
 	$(call stage,$(2)/eco_dry/reports/shift_after.rpt,$(2)/eco_dry/eco.def $(3) $(5) $(ECO_TIMING_FILES) $(6),$(1) $(call eco_timing_env,$(2),eco.odb,eco.spef,$(5),shift_after) $(PNR) eco/eco_timing.tcl,$(2)/eco_dry/logs/shift_after.log)
 	@cat $(2)/eco_dry/reports/eco_summary.rpt $(foreach run,func_before func_after shift_before shift_after,$(2)/eco_dry/reports/$(run).rpt)
+	@tail -1 $(2)/eco_dry/reports/eco_summary.rpt | grep -qx PASS || { echo "FAIL: the ECO of $(2) misses a target"; exit 1; }
 endef
 
 # $(call eco_timing_env,LEVEL BUILD,DATABASE,PARASITICS,SDC,LABEL)
@@ -81,3 +83,17 @@ equiv-eco-dry-slice: eco-dry-slice
 # Prove the top after the dry run equal to its RTL, the slices as black boxes
 equiv-eco-dry-top: eco-dry-top
 	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/eco_dry/eco.v,$(TOP_BUILD)/synth/stages,,$(TOP_BUILD)/eco_dry/equivalence,$(SLICE),clk apb_clk)
+
+# The ECO's verdict must fail on a slice whose cells are all RVT, which misses setup by far
+ECO_SELFTEST = $(ECO_KIT)/selftest_verdict
+test-eco-verdict: eco-kit final-slice
+	@mkdir -p $(ECO_SELFTEST)
+	@sed 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' $(SLICE_BUILD)/final.def > $(ECO_SELFTEST)/all_rvt.def
+	@echo "Running the ECO on $(ECO_SELFTEST)/all_rvt.def"
+	@$(SLICE_PNR_ENV) $(call eco_env,$(ECO_SELFTEST)) ECO_DB=$(ECO_SELFTEST)/all_rvt.def $(PNR) eco/eco.tcl \
+	  > $(ECO_SELFTEST)/eco.log 2>&1 || { tail -5 $(ECO_SELFTEST)/eco.log; echo "FAIL: the ECO stopped"; exit 1; }
+	@if tail -1 $(ECO_SELFTEST)/reports/eco_summary.rpt | grep -q "^FAIL.*setup missed"; then \
+	  echo "PASS: the ECO's verdict caught the setup miss: $$(tail -1 $(ECO_SELFTEST)/reports/eco_summary.rpt)"; \
+	else \
+	  tail -3 $(ECO_SELFTEST)/reports/eco_summary.rpt; echo "FAIL: the ECO's verdict passed an all-RVT slice"; exit 1; \
+	fi

@@ -9,7 +9,11 @@ define_corners slow fast
 foreach lef $lefs { read_lef $lef }
 foreach lib $libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $::env(ECO_DB)
+if {[file extension $::env(ECO_DB)] eq ".def"} {
+  read_def $::env(ECO_DB)
+} else {
+  read_db $::env(ECO_DB)
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $::env(ECO_ESTIMATES)

@@ -6,10 +6,10 @@ with four or more inputs, and raises the wire capacitance of M1 to M7 by 8%
 in placement estimates and extraction. Before the layout is frozen, the ECO
 that applies it was run on copies of both levels' final databases (the
 layouts of commit 3718b66, whose stage hashes matched), at four threads, with
-the scripts of commit d47ebc3::
+the scripts of commit d47ebc3 (the verdict's self-test added later)::
 
     make eco-kit eco-rules-check test-eco-rules-check THREADS=4
-    make eco-dry-slice eco-dry-top THREADS=4
+    make eco-dry-slice eco-dry-top test-eco-verdict THREADS=4
     make equiv-eco-dry-slice equiv-eco-dry-top THREADS=4
 
 The top was timed with the slice's views as signed off, not with views of the
@@ -150,6 +150,15 @@ The first fill stopped on a three-site gap::
 
 The fill list had been filtered by the platform's dont_use list, which bars
 FILLERxp5. Only banned and drive-1 SLVT masters are now left out of the fill.
+
+The ECO ends with a verdict on the update's targets, and the dry-run
+targets fail when it is not PASS. Its self-test first ran the ECO on a slice
+whose cells were all made SLVT, and the verdict passed: the swap of the
+drive-1 cells alone brought the SLVT share from 100% to 27.2%. The self-test
+(``make test-eco-verdict``) now runs it on a slice whose cells are all RVT::
+
+    func setup_ss before -568.6 replaced -581.4 after -556.9
+    FAIL setup missed
 
 With the old cells locked, repair changed none of them. A setup margin of
 60 ps gave the same +33.0 ps after routing as 40 ps, and 10 ps gave +9.8 ps.
