@@ -100,8 +100,11 @@ set clock_trunk_ndr clock_trunk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_ndr root_only
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-# Latest sink at the slow corner that the root delay aims under, 15 ps below the limit
-set root_delay_target 585.0
+# Latest sink at the slow corner that the root delay may reach on the placement estimate
+# The routed tree comes out about 30 ps faster than that estimate, which is the margin to
+# the 600 ps limit. Each delay step brings the registers nearer the port engines' trees,
+# and with one step fewer the late kit update's slower input paths missed the port budget.
+set root_delay_target 600.0
 set slice_clock_budget 300
 set insertion_limit 600
 set skew_limit 100
