@@ -238,14 +238,24 @@ print-ci-steps:
 
 # Sign-off of every level from RTL to GDS, then the project's own checks beside it.
 # Each part runs even when one before it fails, and the target fails if any did.
-SIGNOFF_PARTS = signoff-slice signoff-top check-flat-timing check-cells check-ir-sum check-scan check-xprop
+# SIGNOFF_FLAGS = --release applies the release bars.
+SIGNOFF_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
+  check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco check-selftest
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff $(filter signoff-%,$(SIGNOFF_PARTS))
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_PARTS)
 
 signoff-slice: final-slice views-slice
-	signoff run signoff/$(SLICE).toml -j $(THREADS)
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top signoff-slice
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-slice-eco: final-slice-eco views-slice-eco
+	signoff run signoff/$(SLICE)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco: final-top-eco signoff-slice-eco
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

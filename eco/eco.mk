@@ -97,3 +97,106 @@ test-eco-verdict: eco-kit final-slice
 	else \
 	  tail -3 $(ECO_SELFTEST)/reports/eco_summary.rpt; echo "FAIL: the ECO's verdict passed an all-RVT slice"; exit 1; \
 	fi
+
+# ECO configuration of each level
+# The ECO starts from the frozen routed database, which make rebuilds from the frozen RTL
+# and scripts. The slice goes first, and the top's ECO reads the slice's ECO views.
+SLICE_ECO_BUILD = build/$(SLICE)_eco
+TOP_ECO_BUILD = build/$(TOP)_eco
+SLICE_ECO_VIEWS = $(SLICE_ECO_BUILD)/views
+SLICE_ECO_ENV = $(subst BUILD_DIR=$(SLICE_BUILD),BUILD_DIR=$(SLICE_ECO_BUILD),$(SLICE_PNR_ENV))
+TOP_ECO_ENV = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(TOP_ECO_BUILD),$(subst $(SLICE_VIEWS)/,$(SLICE_ECO_VIEWS)/,$(TOP_PNR_ENV)))
+SLICE_ECO_GDS_MERGE = $(subst $(SLICE_BUILD)/,$(SLICE_ECO_BUILD)/,$(SLICE_GDS_MERGE))
+TOP_ECO_GDS_MERGE = $(subst $(TOP_BUILD)/,$(TOP_ECO_BUILD)/,$(subst $(SLICE_BUILD)/,$(SLICE_ECO_BUILD)/,$(TOP_GDS_MERGE)))
+ECO_FINAL_FILES = eco/final.tcl $(ECO_RULES) $(PNR_FILES) $(SLOW_LIBS)
+
+.PHONY: final-slice-eco views-slice-eco final-top-eco views-top-eco
+
+# $(call eco_level,LEVEL ENVIRONMENT,FROZEN BUILD,ECO BUILD,CONFIG,EXTRA INPUTS)
+define eco_level
+	$(call stage,$(3)/eco.def,$(2)/final.odb $(4) $(ECO_FILES) $(5),mkdir -p $(3) && cp $(2)/final.odb $(3)/frozen.odb && $(1) $(call eco_env,$(3)) ECO_DB=$(3)/frozen.odb $(PNR) eco/eco.tcl,$(3)/logs/eco.log)
+	@cat $(3)/reports/eco_summary.rpt
+	@tail -1 $(3)/reports/eco_summary.rpt | grep -qx PASS || { echo "FAIL: the ECO of $(3) misses a target"; exit 1; }
+	$(call stage,$(3)/final.def,$(3)/eco.def $(4) $(ECO_FINAL_FILES) $(5),$(1) ECO_RULES=$(ECO_RULES) $(PNR) eco/final.tcl,$(3)/logs/final.log)
+endef
+
+final-slice-eco: eco-kit final-slice
+	$(call eco_level,$(SLICE_ECO_ENV),$(SLICE_BUILD),$(SLICE_ECO_BUILD),$(SLICE_CONFIG))
+	$(call stage,$(SLICE_ECO_BUILD)/final.gds,$(SLICE_ECO_BUILD)/final.def $(KIT_LEFS) $(KIT_GDS),$(SLICE_ECO_GDS_MERGE),$(SLICE_ECO_BUILD)/logs/gds.log)
+
+# Write the top's views of the ECO slice, one corner a session
+SLICE_ECO_VIEW_FILES = $(SLICE_ECO_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES)
+views-slice-eco: final-slice-eco
+	$(call stage,$(SLICE_ECO_VIEWS)/$(SLICE)_slow.lib,$(SLICE_ECO_VIEW_FILES) $(SLOW_LIBS),$(SLICE_ECO_ENV) CORNER=slow $(PNR) flow/views.tcl,$(SLICE_ECO_BUILD)/logs/views_slow.log)
+	$(call stage,$(SLICE_ECO_VIEWS)/$(SLICE)_fast.lib,$(SLICE_ECO_VIEW_FILES) $(FAST_LIBS),$(SLICE_ECO_ENV) CORNER=fast $(PNR) flow/views.tcl,$(SLICE_ECO_BUILD)/logs/views_fast.log)
+	$(call stage,$(SLICE_ECO_VIEWS)/$(SLICE)_typical.lib,$(SLICE_ECO_VIEW_FILES) $(TYPICAL_LIBS),$(SLICE_ECO_ENV) CORNER=typical $(PNR) flow/views.tcl,$(SLICE_ECO_BUILD)/logs/views_typical.log)
+
+final-top-eco: eco-kit final-top views-slice-eco
+	$(call eco_level,$(TOP_ECO_ENV),$(TOP_BUILD),$(TOP_ECO_BUILD),$(TOP_CONFIG),$(SLICE_ECO_VIEWS)/$(SLICE).lef $(SLICE_ECO_VIEWS)/$(SLICE)_slow.lib $(SLICE_ECO_VIEWS)/$(SLICE)_fast.lib)
+	$(call stage,$(TOP_ECO_BUILD)/final.gds,$(TOP_ECO_BUILD)/final.def $(SLICE_ECO_BUILD)/final.gds $(SLICE_ECO_VIEWS)/$(SLICE).lef $(KIT_LEFS) $(KIT_GDS),$(TOP_ECO_GDS_MERGE),$(TOP_ECO_BUILD)/logs/gds.log)
+
+# Write the ECO top's own views, one corner a session
+TOP_ECO_VIEW_ENV = $(TOP_ECO_ENV) SLICE_TYPICAL_LIBERTY=$(SLICE_ECO_VIEWS)/$(SLICE)_typical.lib
+TOP_ECO_VIEW_FILES = $(TOP_ECO_BUILD)/final.def $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/views.tcl flow/top_views.tcl $(PNR_FILES) \
+  $(SLICE_ECO_VIEWS)/$(SLICE)_slow.lib $(SLICE_ECO_VIEWS)/$(SLICE)_fast.lib $(SLICE_ECO_VIEWS)/$(SLICE)_typical.lib
+views-top-eco: final-top-eco
+	$(call stage,$(TOP_ECO_BUILD)/views/$(TOP)_slow.lib,$(TOP_ECO_VIEW_FILES) $(SLOW_LIBS),$(TOP_ECO_VIEW_ENV) CORNER=slow $(PNR) flow/top_views.tcl,$(TOP_ECO_BUILD)/logs/views_slow.log)
+	$(call stage,$(TOP_ECO_BUILD)/views/$(TOP)_fast.lib,$(TOP_ECO_VIEW_FILES) $(FAST_LIBS),$(TOP_ECO_VIEW_ENV) CORNER=fast $(PNR) flow/top_views.tcl,$(TOP_ECO_BUILD)/logs/views_fast.log)
+	$(call stage,$(TOP_ECO_BUILD)/views/$(TOP)_typical.lib,$(TOP_ECO_VIEW_FILES) $(TYPICAL_LIBS),$(TOP_ECO_VIEW_ENV) CORNER=typical $(PNR) flow/top_views.tcl,$(TOP_ECO_BUILD)/logs/views_typical.log)
+
+# Own checks on the ECO layouts
+# Each reads the ECO sign-off run's layout, netlist and parasitics where one exists, and
+# else the ECO flow's own, as the frozen checks do.
+ECO_CHECKS = $(CHECKS)/eco
+SLICE_ECO_CHECK_DEF = $(call signoff_or,$(SLICE)_eco,layout/final.def,$(SLICE_ECO_BUILD)/final.def)
+TOP_ECO_CHECK_DEF = $(call signoff_or,$(TOP)_eco,layout/final.def,$(TOP_ECO_BUILD)/final.def)
+ECO_CHECK_VARIABLES = \
+  SLICE_CHECK_NETLIST=$(call signoff_or,$(SLICE)_eco,layout/final.v,$(SLICE_ECO_VIEWS)/$(SLICE).v) \
+  SLICE_CHECK_SPEF_SLOW=$(call signoff_or,$(SLICE)_eco,parasitics/SS.spef,$(SLICE_ECO_VIEWS)/$(SLICE).spef) \
+  SLICE_CHECK_SPEF_FAST=$(call signoff_or,$(SLICE)_eco,parasitics/FF.spef,$(SLICE_ECO_VIEWS)/$(SLICE).spef) \
+  SLICE_CHECK_DEF=$(SLICE_ECO_CHECK_DEF) \
+  TOP_CHECK_NETLIST=$(call signoff_or,$(TOP)_eco,layout/final.v,$(TOP_ECO_BUILD)/views/$(TOP).v) \
+  TOP_CHECK_SPEF_SLOW=$(call signoff_or,$(TOP)_eco,parasitics/SS.spef,$(TOP_ECO_BUILD)/views/$(TOP).spef) \
+  TOP_CHECK_SPEF_FAST=$(call signoff_or,$(TOP)_eco,parasitics/FF.spef,$(TOP_ECO_BUILD)/views/$(TOP).spef) \
+  TOP_CHECK_DEF=$(TOP_ECO_CHECK_DEF)
+
+.PHONY: check-eco check-eco-compare check-eco-flat-timing check-eco-cells check-eco-ir-sum check-eco-scan
+
+# Banned instances, the share of other cells touched, and macros and slices in place
+check-eco-compare:
+	@mkdir -p $(ECO_CHECKS)
+	@failed=0; \
+	python3 scripts/eco_compare.py --level $(SLICE) --frozen $(SLICE_CHECK_DEF) --eco $(SLICE_ECO_CHECK_DEF) \
+	  --banned $(BANNED_CELLS) 2>&1 | tee $(ECO_CHECKS)/compare_$(SLICE).log || failed=1; \
+	python3 scripts/eco_compare.py --level $(TOP) --frozen $(TOP_CHECK_DEF) --eco $(TOP_ECO_CHECK_DEF) \
+	  --banned $(BANNED_CELLS) 2>&1 | tee $(ECO_CHECKS)/compare_$(TOP).log || failed=1; \
+	$(call verdict,ECO against the frozen layouts)
+
+# Flat timing on the ECO views, with the update's rules for the crossing load as well
+check-eco-flat-timing:
+	@$(SUBMAKE) check-flat-timing FLAT=$(ECO_CHECKS)/flat_timing CROSSING=$(ECO_CHECKS)/crossing \
+	  RCX_RULES=$(ECO_RULES) $(ECO_CHECK_VARIABLES)
+
+check-eco-cells: CELLS = $(ECO_CHECKS)/cells
+check-eco-cells:
+	@mkdir -p $(CELLS)
+	@failed=0; \
+	$(call check_cells,$(SLICE),eco,$(SLICE_ECO_CHECK_DEF)); \
+	$(call check_cells,$(TOP),eco,$(TOP_ECO_CHECK_DEF)); \
+	$(call verdict,cells of the ECO layouts)
+
+check-eco-ir-sum:
+	@$(SUBMAKE) check-ir-sum SLICE_IR_REPORT=$(SIGNOFF_RUNS)/$(SLICE)_eco/report.json \
+	  TOP_IR_REPORT=$(SIGNOFF_RUNS)/$(TOP)_eco/report.json
+
+check-eco-scan: $(CELL_MODELS)
+	@$(SUBMAKE) check-scan SCAN=$(ECO_CHECKS)/scan $(ECO_CHECK_VARIABLES)
+
+check-eco:
+	@failed=0; \
+	$(SUBMAKE) check-eco-compare || failed=1; \
+	$(SUBMAKE) check-eco-flat-timing || failed=1; \
+	$(SUBMAKE) check-eco-cells || failed=1; \
+	$(SUBMAKE) check-eco-ir-sum || failed=1; \
+	$(SUBMAKE) check-eco-scan || failed=1; \
+	$(call verdict,own checks of the ECO layouts)
