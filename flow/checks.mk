@@ -244,4 +244,12 @@ check-selftest: $(CELL_MODELS)
 	$(call expect_failure,scan_enable,expected,$(SUBMAKE) check-scan-slice \
 	  SCAN=$(SELFTEST)/scan_enable SLICE_CHECK_NETLIST=$(SELFTEST)/scan_enable.v); \
 	$(call expect_failure,xprop,is x,$(SUBMAKE) check-xprop XPROP=$(SELFTEST)/xprop XPROP_PLUSARGS=+no_reset); \
+	sed '0,/ INVx1_ASAP7_75t_L / s// INVx1_ASAP7_75t_SL /' $(SLICE_ECO_CHECK_DEF) > $(SELFTEST)/eco_banned.def || failed=1; \
+	$(call expect_failure,eco_banned,^FAIL 1 banned instances of class slvt_x1,python3 scripts/eco_compare.py \
+	  --level $(SLICE) --frozen $(SLICE_CHECK_DEF) --eco $(SELFTEST)/eco_banned.def --banned $(BANNED_CELLS)); \
+	sed 's/^\(.*u_ring.g_sram.*fakeregfile_128x64 + FIXED ( \)1080 /\11134 /' $(SLICE_ECO_CHECK_DEF) > $(SELFTEST)/eco_moved.def || failed=1; \
+	$(call expect_failure,eco_moved,^FAIL u_ring,python3 scripts/eco_compare.py \
+	  --level $(SLICE) --frozen $(SLICE_CHECK_DEF) --eco $(SELFTEST)/eco_moved.def --banned $(BANNED_CELLS)); \
+	$(SUBMAKE) test-eco-rules-check || failed=1; \
+	$(SUBMAKE) test-eco-verdict || failed=1; \
 	$(call verdict,self-test)
