@@ -130,32 +130,57 @@ views-slice: final-slice
 	$(call stage,$(SLICE_VIEWS)/$(SLICE)_typical.lib,$(SLICE_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES) $(TYPICAL_LIBS),$(SLICE_PNR_ENV) CORNER=typical $(PNR) flow/views.tcl,$(SLICE_BUILD)/logs/views_typical.log)
 	@ls $(SLICE_VIEWS)
 
-# Hand-off views of each level: GDS, abstract, timing models, netlist, parasitics and
-# constraints by mode. The kit has one set of extraction rules, so the parasitics of the
-# three corners are one extraction.
+# Hand-off views of each level and configuration: GDS, abstract, timing models, netlist,
+# parasitics and constraints by mode, in build/handoff. The kit has one set of extraction
+# rules, so the parasitics of the three corners are one extraction. The abstracts and
+# timing models are also committed in views/, which sign-off compares with each rebuild.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = SS:slow TT:typical FF:fast
+HANDOFF_HEADER = s/generated-by: [^*]*/written by make views from the routed layout /
 
 # $(call mode_sdc,LEVEL BUILD,LEVEL ENV,LEVEL,MODE)
 mode_sdc = $(call stage,$(1)/views/$(3)_$(4).sdc,$(1)/final.def $(1)/views/$(3).spef constraints/$(3)_$(4).sdc flow/mode_sdc.tcl $(PNR_FILES) $(SLOW_LIBS),$(2) MODE=$(4) MODE_SDC=constraints/$(3)_$(4).sdc $(PNR) flow/mode_sdc.tcl,$(1)/logs/sdc_$(4).log)
 
 # $(call handoff,LEVEL BUILD,LEVEL,CONFIGURATION)
-handoff = mkdir -p $(HANDOFF)/$(3)/$(2) && \
-  cp $(1)/final.gds $(1)/views/$(2).lef $(1)/views/$(2).v $(1)/views/$(2)_func.sdc $(1)/views/$(2)_shift.sdc $(HANDOFF)/$(3)/$(2)/ && \
+handoff = rm -rf $(HANDOFF)/$(3)/$(2) && mkdir -p $(HANDOFF)/$(3)/$(2) && \
+  cp $(1)/final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds && \
+  for view in $(2).lef $(2).v $(2)_func.sdc $(2)_shift.sdc; do \
+    sed '1$(HANDOFF_HEADER)' $(1)/views/$$view > $(HANDOFF)/$(3)/$(2)/$$view || exit 1; \
+  done && \
   for pair in $(HANDOFF_CORNERS); do \
-    cp $(1)/views/$(2)_$${pair\#*:}.lib $(HANDOFF)/$(3)/$(2)/$(2)_$${pair%:*}.lib && \
+    sed '1$(HANDOFF_HEADER)' $(1)/views/$(2)_$${pair\#*:}.lib > $(HANDOFF)/$(3)/$(2)/$(2)_$${pair%:*}.lib && \
     cp $(1)/views/$(2).spef $(HANDOFF)/$(3)/$(2)/$(2)_$${pair%:*}.spef || exit 1; \
   done && \
-  mv $(HANDOFF)/$(3)/$(2)/final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds && ls $(HANDOFF)/$(3)/$(2)
+  ls $(HANDOFF)/$(3)/$(2)
 
-.PHONY: views
-views: views-slice views-top
+.PHONY: views handoff-frozen handoff-eco commit-views
+views: handoff-frozen handoff-eco
+
+handoff-frozen: views-slice views-top
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),shift)
 	$(call mode_sdc,$(TOP_BUILD),$(TOP_PNR_ENV),$(TOP),func)
 	$(call mode_sdc,$(TOP_BUILD),$(TOP_PNR_ENV),$(TOP),shift)
 	@$(call handoff,$(SLICE_BUILD),$(SLICE),frozen)
 	@$(call handoff,$(TOP_BUILD),$(TOP),frozen)
+
+handoff-eco: views-slice-eco views-top-eco
+	$(call mode_sdc,$(SLICE_ECO_BUILD),$(SLICE_ECO_ENV),$(SLICE),func)
+	$(call mode_sdc,$(SLICE_ECO_BUILD),$(SLICE_ECO_ENV),$(SLICE),shift)
+	$(call mode_sdc,$(TOP_ECO_BUILD),$(TOP_ECO_ENV),$(TOP),func)
+	$(call mode_sdc,$(TOP_ECO_BUILD),$(TOP_ECO_ENV),$(TOP),shift)
+	@$(call handoff,$(SLICE_ECO_BUILD),$(SLICE),eco)
+	@$(call handoff,$(TOP_ECO_BUILD),$(TOP),eco)
+
+# Copy the abstracts and timing models into views/, after a change that moves them
+commit-views: views
+	@for configuration in frozen eco; do \
+	  for level in $(SLICE) $(TOP); do \
+	    mkdir -p views/$$configuration/$$level && \
+	    cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
+	  done; \
+	done
+	@git status --short views
 
 # Draw the routed slice for the README
 picture-slice: final-slice
@@ -248,14 +273,14 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) -k $(SIGNOFF_PARTS)
 
-signoff-slice: final-slice views-slice
+signoff-slice: handoff-frozen
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top signoff-slice
+signoff-top: handoff-frozen signoff-slice
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-slice-eco: final-slice-eco views-slice-eco
+signoff-slice-eco: handoff-eco
 	signoff run signoff/$(SLICE)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: final-top-eco signoff-slice-eco
+signoff-top-eco: handoff-eco signoff-slice-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -63,3 +63,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["cfg_data[103]"]
 reason = "bit 103 of a profile is reserved and never read; the top drives it low"
+
+# The committed abstract and timing models equal the ones that make views writes
+[[rebuilt]]
+committed = "views/frozen/cce_slice/*.lef"
+built = "build/handoff/frozen/cce_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/frozen/cce_slice/*.lib"
+built = "build/handoff/frozen/cce_slice/*.lib"

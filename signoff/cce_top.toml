@@ -85,3 +85,12 @@ reason = "asserted asynchronously and released through a two-flop reset synchron
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are 32-bit words, so the two byte-address bits select nothing"
+
+# The committed abstract and timing models equal the ones that make views writes
+[[rebuilt]]
+committed = "views/frozen/cce_top/*.lef"
+built = "build/handoff/frozen/cce_top/*.lef"
+
+[[rebuilt]]
+committed = "views/frozen/cce_top/*.lib"
+built = "build/handoff/frozen/cce_top/*.lib"
