@@ -78,18 +78,60 @@ flight and no pending grants, and only then set it up again. A connection
 that cannot drain (an uncorrectable error, or a failed peer) is freed with the
 release command once its scheduler has stopped reporting events for it.
 
-Power
------
+Crossing between the levels
+---------------------------
 
 A slice's abstract leaves M6 open between its supply straps, and the top's
-signals cross the slices there and on M7, at right angles to the slices' M5
-wires. Neither level's extraction sees the other's wires where they cross, so
-the crossing capacitance is in no timing view. In the routed top of run 14
-of the run table, 855 nets cross slices with 19.5 mm of M6 and 5.3 mm of M7,
-about 1% of the M6 tracks over the slices.
+signals cross the slices there and on M7. Neither level's extraction sees the
+other's wires where they cross, so that capacitance is in no timing view of
+either level. The flat-timing script measures it from both routed layouts
+(``scripts/crossing_load.py``): every top wire on M6 or M7 over a slice is
+paired with the slice's M4, M5 and M6 shapes under or beside it, each lower
+track counts as its share of a full plane in the kit's extraction rules, and
+the sum is added to the nets of both levels, spread over their load pins.
+No shielding by the layers between is credited, so the figure is an upper
+bound. The flat check keeps this load at both corners, with the update's
+scaled rules for the ECO layouts.
+
+Power
+-----
 
 The top's M8 and M9 mesh feeds every slice's M6 straps through via stacks,
 densest over the SRAM columns, which draw most of the current (5 mW per SRAM
 is assumed). Bumps are expected at one VDD and one VSS in every 40 x 40 um.
 The static IR-drop limit of 2.5% of the supply is shared as 0.6% inside the
 slice and 1.9% in the top.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels, for the frozen layouts and
+for the late kit update's ECO, into ``build/handoff/frozen`` and
+``build/handoff/eco``. The abstracts and timing models are also committed in
+``views/``, and sign-off compares them with every rebuild.
+
+======================================  ================================================  ==============================================
+View                                    How it is made                                    What it is checked against
+======================================  ================================================  ==============================================
+``LEVEL.gds``                           The routed DEF streamed with the kit's cell       Sign-off's DRC and LVS of that level
+                                        layouts (the SRAMs stay abstracts, and the
+                                        top holds the slices' GDS)
+``LEVEL.lef``                           Abstract of the routed database. The slice's      The top's routing and sign-off, which
+                                        blocks M1 to M5 and only its straps on M6         read it, and the committed copy (``rebuilt``)
+``LEVEL_SS.lib``, ``_TT``, ``_FF``      Timing model of the routed database with its      The top's sign-off reads the slice's
+                                        extraction, one corner a session, from the        models, and the flat check times the same
+                                        functional constraints without driving cells      paths through the slice's own netlist,
+                                                                                          and the committed copy (``rebuilt``)
+``LEVEL.v``                             Netlist of the routed database without taps       Sign-off's equivalence of the level
+                                        and fill
+``LEVEL_SS.spef``, ``_TT``, ``_FF``     Extraction of the routed database. The kit has    Sign-off's own extraction (``parasitics``)
+                                        one set of rules, so the three files are one
+                                        extraction (the ECO's with the scaled rules)
+``LEVEL_func.sdc``, ``_shift.sdc``      Each mode's constraints written back with the     Sign-off's ``sdc`` and ``constrained``
+                                        port delays resolved on the built tree            checks of the source constraints
+======================================  ================================================  ==============================================
+
+Paths that run through the SRAMs rest on their typical-only Liberty view, so
+the slice's models at SS and FF, a  nd the top's, are estimates on those
+paths. The top's models hold the s  lices as their own Liberty models, not
+flat.
