@@ -62,7 +62,8 @@
       "+test=review_time",
       "+test=cases",
       "+test=connections",
-      "+test=profiles"
+      "+test=profiles",
+      "+test=reconnect"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -2226,6 +2226,83 @@ module cce_tb;
     check_all_counters("counters");
   endtask
 
+  // teardown with the backlog set, then setup again
+
+  task automatic test_reconnect();
+    bit [22:0] granted_sequence [CONNECTIONS];
+    int granted_before [CONNECTIONS];
+    longint setup_done;
+    longint total_before;
+    int index;
+    start_up(100.0, 100.0);
+    commit_profile(1, make_profile(100000, 16, 64, 64, packets(1), packets(8)), "profile_commit");
+
+    // Open every connection of port 0 with a window of one packet and set its backlog. Each takes one grant
+    // and is then full, so that no teardown meets an eligible connection.
+    index = scheduler[0].grants.size();
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      quick_command(0, OP_SETUP, conn, 32'(packets(1)), 32'd1, STATUS_DONE, "reconnect_setup");
+      scheduler[0].push(make_event(KIND_BACKLOG, conn, '0, 0));
+    end
+    wait_windows_full(0, 0, CONNECTIONS - 1);
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      check(scheduler[0].granted_count[conn] == 1, "reconnect_first_grant",
+            $sformatf("connection %0d: %0d grants for a window of one packet", conn, scheduler[0].granted_count[conn]));
+    end
+    while (index < scheduler[0].grants.size()) begin
+      granted_sequence[scheduler[0].grants[index].connection] = scheduler[0].grants[index].sequence_number;
+      index++;
+    end
+    $display("reconnect: 256 connections open, backlogged and full at %0t", $time);
+
+    // tear down with the backlog set
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      quick_command(0, OP_TEARDOWN, conn, '0, '0, STATUS_DONE, "reconnect_teardown");
+    end
+
+    // Return the grant by its send and acknowledgment, which carry no backlog update, so the backlog stays set.
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[0].push(make_event(KIND_SEND, conn, granted_sequence[conn], 0));
+      scheduler[0].push(make_event(KIND_ACK, conn, granted_sequence[conn], 1));
+    end
+    wait_port_quiet(0);
+    wait_cycles(16);
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      check(model[0].backlog[conn] && model[0].pending[conn] == 0, "reconnect_closing",
+            $sformatf("connection %0d: backlog %0b pending %0d before the second setup", conn, model[0].backlog[conn],
+                      model[0].pending[conn]));
+    end
+    $display("reconnect: 256 connections closing with the backlog set at %0t", $time);
+
+    // set up again, with no backlog event
+    total_before = scheduler[0].granted_total;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      quick_command(0, OP_SETUP, conn, 32'(packets(2)), 32'd1, STATUS_DONE, "reconnect_setup_again");
+    end
+    setup_done = cycle;
+    query(0, 0, "reconnect_query");
+    query(0, CONNECTIONS - 1, "reconnect_query");
+    wait_cycles(64);
+    check(scheduler[0].granted_total == total_before, "setup_clears_backlog",
+          $sformatf("%0d grants after the second setups and before any backlog event",
+                    scheduler[0].granted_total - total_before));
+    $display("reconnect: no grant in the %0d cycles after the setups", cycle - setup_done);
+
+    // a new backlog event brings the new window's two grants
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      granted_before[conn] = scheduler[0].granted_count[conn];
+      scheduler[0].push(make_event(KIND_BACKLOG, conn, '0, 0));
+    end
+    wait_windows_full(0, 0, CONNECTIONS - 1);
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      check(scheduler[0].granted_count[conn] - granted_before[conn] == 2, "backlog_after_setup",
+            $sformatf("connection %0d: %0d grants after the backlog event, expected 2", conn,
+                      scheduler[0].granted_count[conn] - granted_before[conn]));
+    end
+    $display("reconnect: every connection granted its window after the backlog event at %0t", $time);
+    check_counters(0, "counters");
+  endtask
+
   // every profile row and round trip
 
   // No port grants in this run, so the sequences just below 0 stay within the last 512 granted.
@@ -2586,6 +2663,11 @@ module cce_tb;
         apb_half_ns = 1.45;
         watchdog_ns = 300000.0;
         test_connections();
+      end
+      "reconnect": begin
+        apb_half_ns = 1.45;
+        watchdog_ns = 80000.0;
+        test_reconnect();
       end
       "profiles": begin
         apb_half_ns = 1.45;
