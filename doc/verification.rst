@@ -4,11 +4,11 @@ Sandfly-CCE verification
 The testbench ``cce_tb`` places ``cce_top`` once as ``dut`` and checks it at
 its ports against a reference model written from the specification. The bench
 drives ``clk`` at ``+period_ns`` (1.25 ns by default), ``apb_clk`` at 10 ns
-(2.9 ns in the runs ``connections`` and ``profiles``, see Runs), both resets,
-an APB master, and a stand-in transmit scheduler on each of the eight event
-and grant ports. ``scan_en`` and ``scan_in`` are held at 0. Every
-run prints its progress, a ``CHECK FAIL`` line for each failed check, and
-ends with exactly one ``BENCH PASS`` or ``BENCH FAIL`` line.
+(2.9 ns in the runs ``connections``, ``profiles`` and ``reconnect``, see
+Runs), both resets, an APB master, and a stand-in transmit scheduler on each
+of the eight event and grant ports. ``scan_en`` and ``scan_in`` are held at
+0. Every run prints its progress, a ``CHECK FAIL`` line for each failed
+check, and ends with exactly one ``BENCH PASS`` or ``BENCH FAIL`` line.
 
 Files
 -----
@@ -79,13 +79,13 @@ with the model's counts. Query responses show the window, in-flight count,
 sequences, cut-pending bit and last-cut time of a connection, so a wrong
 window anywhere in a connection's history shows in the next query.
 
-The runs ``connections`` and ``profiles`` issue thousands of commands. Most
-of them are written without a STATUS poll or a response read. The next CMD
-write follows as soon as the model has taken the command through stage D and
-``ev_ready`` is high again, and a write that still finds a command busy gets
-``apb_slverr`` and is repeated. Their effect is judged by the grants, by the
-counters and by queries, of which some read only beats 0, 1 and 4 or only
-beat 1.
+The runs ``connections``, ``profiles`` and ``reconnect`` issue hundreds to
+thousands of commands. Most of them are written without a STATUS poll or a
+response read. The next CMD write follows as soon as the model has taken the
+command through stage D and ``ev_ready`` is high again, and a write that
+still finds a command busy gets ``apb_slverr`` and is repeated. Their effect
+is judged by the grants, by the counters and by queries, of which some read
+only beats 0, 1 and 4 or only beat 1.
 
 A few quantities are not fixed by the specification, and the bench accepts
 their whole range.
@@ -114,14 +114,15 @@ Runs
 ----
 
 Simulated times are from Verilator. Wall times are those of the sign-off
-bench check on the project's machine, one core a run, about 19 s for all ten
-runs.
+bench check on the project's machine, one core a run, about 20 s for all
+eleven runs. The row of ``reconnect`` is from the bench check of commit
+0eebf91.
 
-The runs ``connections`` and ``profiles`` clock APB at 2.9 ns instead of
-10 ns, because their 2,800 and 860 commands would otherwise take about 300 us
-of simulated time. The crossing is a four-phase handshake with synchronizers
-on both sides, so the ratio of the clocks changes only the latency of an
-access. Every other run keeps 10 ns.
+The runs ``connections``, ``profiles`` and ``reconnect`` clock APB at 2.9 ns
+instead of 10 ns, because their 2,800, 860 and 770 commands would otherwise
+take about 360 us of simulated time. The crossing is a four-phase handshake
+with synchronizers on both sides, so the ratio of the clocks changes only the
+latency of an access. Every other run keeps 10 ns.
 
 ===============  =============================================================  ========  ======
 Run              What it does                                                   Sim time  Wall
@@ -148,7 +149,7 @@ Run              What it does                                                   
                  each, side by side
 ``review_time``  R4: cuts, a TIME load of 5/8 of the range, then congestion     6 us      0.3 s
 ``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.0 s
-``connections``  every connection set up on every port with a window of 64     90 us     4.3 s
+``connections``  every connection set up on every port with a window of 64      90 us     4.3 s
                  packets and backlog, so every pending count climbs to 63,
                  then idle returns of 0 to 255 grants and traffic on all 256
                  with ``gr_ready`` toggling and malformed fillers. A port also
@@ -156,7 +157,7 @@ Run              What it does                                                   
                  error and a stride, and 32 of its connections a teardown or
                  release with the backlog set, a setup again and windows of
                  three to five packets
-``profiles``     all 16 profiles committed twice with complementary values,    72 us     3.2 s
+``profiles``     all 16 profiles committed twice with complementary values,     72 us     3.2 s
                  profile 15 first. Every port runs a chain of exact round
                  trips on every profile (ceiling, maximum cut, a cut below
                  it, target + 1, target), the profile's own port also a floor
@@ -165,6 +166,13 @@ Run              What it does                                                   
                  15 while all profiles are rewritten, then every profile
                  takes targets of 2\ :sup:`10` to 2\ :sup:`22` with a round
                  trip of 2 cycles on every port
+``reconnect``    every connection of port 0 set up with a window of one         23 us     1.2 s
+                 packet and backlogged until it holds its one grant, torn
+                 down with the backlog set, its grant returned by a send and
+                 an acknowledgment that carry no backlog update, and set up
+                 again with a window of two packets. No grant may follow
+                 until a new backlog event, which must then bring exactly
+                 two grants a connection
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
@@ -289,6 +297,15 @@ Check                           Judges                                          
                                 takes the youngest entry
 ``long_round_trip``             round trips of 1,200 to 17,800 cycles, and a      round trip          profiles
                                 second acknowledgment before the cut is due
+``setup_clears_backlog``        no grant on port 0 after 256 setups of closing    setup               reconnect
+                                connections with the backlog set, until a new
+                                backlog event
+``backlog_after_setup``         exactly the new window's two grants a connection  setup               reconnect
+                                after that event
+``reconnect_*``                 one grant a connection before the teardowns,      setup               reconnect
+                                backlog still set and nothing pending before the
+                                second setups, queries of connections 0 and 255
+                                with backlog 0
 ==============================  ================================================  ==================  ===========
 
 Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by
@@ -308,7 +325,10 @@ error is counted.
 
 A teardown and a second setup with the backlog set cost two commands a
 connection, so ``connections`` takes 32 connections a port through them,
-which is every connection number on some port. The floor chain of
+which is every connection number on some port. ``reconnect`` takes all 256
+connections of port 0 through them, because slice 0 holds the mutants of the
+slice-level check. The other seven slices see the case on their 32
+connections of ``connections`` only. The floor chain of
 ``profiles`` needs a query of its own and runs only on the profile's own
 port.
 
@@ -317,39 +337,100 @@ Mutation check
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic at each level, and counts one as caught when some run fails or
-hangs. At the top a mutant sits in one instance, so a fault in one slice's
-picker or profile table is only caught by a run that uses that connection or
-profile on that slice's own port. The runs ``connections`` and ``profiles``
-were added for the survivors of the first eight runs, which sat in picker
-fields and profile rows that no run used, in round trips taken from a send
-still in the pipeline, in ports that saw no refused setup or ``gr_ready``
-gap, and in the register map.
+hangs. The slice-level check places its mutants in ``dut.u_slice0``. At the
+top a mutant sits in one instance, so a fault in one slice's picker or
+profile table is only caught by a run that uses that connection or profile on
+that slice's own port. The runs ``connections`` and ``profiles`` were added
+for the survivors of the first eight runs, which sat in picker fields and
+profile rows that no run used, in round trips taken from a send still in the
+pipeline, in ports that saw no refused setup or ``gr_ready`` gap, and in the
+register map. ``reconnect`` was added for the top's survivor of ten runs.
 
-=====  ====================  ======  ========  =========
-Level  Draw                  Bar     8 runs    10 runs
-=====  ====================  ======  ========  =========
-slice  all modules           85 %    17 of 30  29 of 30
-slice  control logic         70 %    8 of 20   18 of 20
-top    all modules           85 %    24 of 30  30 of 30
-top    control logic         70 %    8 of 20   19 of 20
-=====  ====================  ======  ========  =========
+=====  ==============  ====  ========  ========  ========
+Level  Draw            Bar   8 runs    10 runs   11 runs
+=====  ==============  ====  ========  ========  ========
+slice  all modules     85 %  17 of 30  29 of 30  29 of 30
+slice  control logic   70 %  8 of 20   18 of 20  18 of 20
+top    all modules     85 %  24 of 30  30 of 30  30 of 30
+top    control logic   70 %  8 of 20   19 of 20  20 of 20
+=====  ==============  ====  ========  ========  ========
 
-The survivors of the default draws are listed below. The slice's three cannot
-change any output. The top's one is a gap of the stimulus that would cost
-about 100 us of simulated time to close on every port.
+The column of 11 runs is the mutation check of commit 0eebf91 at both levels
+(``signoff run signoff/cce_slice.toml --only mutants`` and the same for
+``cce_top``, default draw). The slice's figures of 10 runs were repeated at
+commit 3718b66 with the same result.
 
-=========================================  =================================================
-Survivor                                   Reason
-=========================================  =================================================
-slice 24, reset value of the round-robin   After reset every event or command updates one
-pointer (bit 6 inverted)                   connection, so the first eligible set holds one
-                                           connection and the first grant does not depend
-                                           on the pointer.
-slice 97 and 102, read enable of a ring    The ring entry is captured only in the cycle
-SRAM stuck at 1                            after a probe's own read, so an extra read
-                                           changes data that is never used.
-top 108, ``update_clear`` of one           A stale backlog after a setup shows only on a
-connection's backlog stuck at 0 in         connection that is torn down with its backlog
-slice 0                                    set and set up again, which ``connections`` does
-                                           for 32 connections a port (see Limits).
-=========================================  =================================================
+The table lists the four survivors of ten runs in the default draws. The
+top's mutant 108 is now caught by ``reconnect``, whose ``grant_stream`` check
+fails in the first cycles after the second setup of connection 174, and whose
+``setup_clears_backlog`` check fails too. The slice's three can change no port, so no
+test can catch them, and the reasons below name the signals and cycles that
+you can check against the RTL.
+
+=========  ==================================================  =========================
+Mutant     Change                                              Verdict
+=========  ==================================================  =========================
+slice 24   ``u_picker.last_connection`` resets to 191 instead  survives, reason below
+           of 255 (bit 6 of the reset value inverted)
+slice 97   ring SRAM 1 read enable ``read_enable &&            survives, reason below
+           read_slot[8]`` becomes ``read_slot[8]``
+slice 102  ring SRAM 0 read enable ``read_enable &&            survives, reason below
+           !read_slot[8]`` becomes ``read_enable``
+top 108    ``update_clear`` stuck at 0 for the backlog bit of  caught by ``reconnect``
+           connection 174 in slice 0
+=========  ==================================================  =========================
+
+Slice 24
+~~~~~~~~
+
+The round-robin pointer ``last_connection`` of ``cce_grant_picker``
+(``rtl/cce_grant_picker.sv``) is read only by the stage 2 search, and the
+search grants nothing while every bit of ``eligible`` is 0. ``rst`` clears
+``eligible``, ``connection_open``, ``backlog``, ``pending`` and ``headroom``,
+so after reset no connection has room. Until the first grant, ``granted`` is
+0 for every connection, so ``eligible`` in cycle t + 1 equals ``room`` in
+cycle t, and the fields of a connection change only at an edge where
+``update_valid`` is high and ``update_connection`` names it. That is one
+connection an edge, so ``room`` gains at most one connection an edge. The
+first cycle in which ``eligible`` is not zero therefore holds exactly one
+eligible connection. The output queue has taken no push since reset, so
+``queue_full`` is 0, ``grant_valid`` is 1, and the search returns that
+connection wherever the pointer stands (through ``choose_after`` when it lies
+after the pointer, through ``choose_wrap`` otherwise). ``granted_connection``,
+``grant`` and ``next_sequence`` are the same as without the mutant, and from
+that edge on ``last_connection`` holds the granted connection in both designs.
+Before it, ``grant`` and ``grant_valid`` are 0 in both. Every other register
+of the slice is therefore equal in every cycle, ``last_connection`` too from
+the first grant on, and no port can differ. A reset during traffic clears the
+same registers, so the argument starts again after it.
+
+Slice 97 and 102
+~~~~~~~~~~~~~~~~
+
+Each ring SRAM ``r`` of ``cce_timestamp_ring``
+(``rtl/cce_timestamp_ring.sv``) is read when ``read_enable && (read_slot[8]
+== r)``. Mutant 97 reads SRAM 1 whenever ``read_slot[8]`` is 1, and mutant
+102 reads SRAM 0 on every ``read_enable``. Both only add reads: wherever the
+original enable of an SRAM is 1, the mutated one is 1 too, at the same
+address ``read_slot[7:1]``, and the write ports are unchanged. The SRAM
+outputs (``ring_data``)
+are used only through ``ring_data[read_select[1]]``, which is loaded into
+``read_entry`` only when ``capture`` is 1, and ``read_entry`` is the ring's
+only output.
+
+In ``cce_slice`` (``rtl/cce_slice.sv``) ``capture`` in cycle t + 1 is
+``stage_valid[STAGE_R] && stage_info[STAGE_R].reads_state &&
+stage_probe[STAGE_R]``. Its last two terms are the registered
+``d_info.reads_state`` and ``d_probe`` of cycle t, whose AND is the ring's
+``read_enable`` in cycle t.
+``read_select[1]`` in cycle t + 1 is ``read_slot[8]`` of cycle t. Every
+capture thus takes the word that the selected SRAM read, by its original
+enable, at the edge just before, from the same address and the same contents
+in both designs. The SRAM model returns the old word when that address is
+written at the same edge, in both designs alike. An extra read changes what
+an SRAM outputs only until its next read, and no capture can take that value,
+because every capture of SRAM ``r`` follows a read of ``r`` by its original
+enable at the edge before. By induction over the cycles, ``read_entry``, the
+contents of both SRAMs and every register of the slice other than the mutated
+SRAM's read output are equal in both designs in every cycle, and no port can
+differ.
