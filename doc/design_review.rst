@@ -99,7 +99,11 @@ Serious
        after the kit update.
      - The frozen design closes with 50 ps of setup margin; the ECO is dry-run
        before freeze.
-     - Not yet run: the ECO dry run.
+     - Runs 15 and 16 of the run table (dry run of the late kit update's
+       ECO): slice setup +67.7 to +33.0 ps and top +72.7 to +72.6 ps on the
+       scaled extraction, no other cell touched. Flat timing of the ECO then
+       missed the port input budget by 6.6 ps, which a fourth root delay step
+       of the top's clock cured (+25.8 ps).
 
 Minor
 -----

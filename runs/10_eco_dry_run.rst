@@ -92,28 +92,30 @@ the logic cells that were not banned, without taps, fill and SRAMs.
 ===============================================  ==================  ==================
 Figure                                           cce_slice           cce_top
 ===============================================  ==================  ==================
-Drive-1 SLVT instances, before / after           1,339 / 0           796 / 0
-AOI/OAI instances, before / after                206 / 0             47 / 0
-Drive-1 SLVT fill, before / after                295 / 0             482 / 0
-Replaced by the LVT twin                         1,231               796
+Drive-1 SLVT instances, before / after           1,339 / 0           649 / 0
+AOI/OAI instances, before / after                206 / 0             46 / 0
+Drive-1 SLVT fill, before / after                295 / 0             470 / 0
+Replaced by the LVT twin                         1,231               649
 Replaced by the next SLVT drive                  108                 0
-Replaced by a twin and an inverter               206                 47
-Other cells resized, replaced or moved           0 of 49,133 (0%)    0 of 29,693 (0%)
-Cells added                                      367                 50
-Repairs: slew / setup / hold buffers             1 / 122 / 38        3 / 0 / 0
-Nets routed again                                1,694               210
+Replaced by a twin and an inverter               206                 46
+Other cells resized, replaced or moved           0 of 49,133 (0%)    0 of 29,717 (0%)
+Cells added                                      367                 47
+Repairs: slew / setup / hold buffers             1 / 122 / 38        1 / 0 / 0
+Nets routed again                                1,694               202
 Router markers                                   0                   0
-Setup, functional, before / after                +67.7 / +33.0       +70.5 / +70.2
-Hold, functional, before / after                 +12.9 / +13.5       +18.0 / +18.0
-Setup, shift, before / after                     +4467.7 / +4433.0   +3749.6 / +3750.0
-Hold, shift, before / after                      +12.9 / +13.5       +18.0 / +18.0
+Setup, functional, before / after                +67.7 / +33.0       +72.7 / +72.6
+Hold, functional, before / after                 +12.9 / +13.5       +18.1 / +18.1
+Setup, shift, before / after                     +4467.7 / +4433.0   +3687.5 / +3688.1
+Hold, shift, before / after                      +12.9 / +13.5       +18.1 / +18.1
 Slew and capacitance misses, before / after      0 / 0               0 / 0
-SLVT share of logic cells, before / after        5.1% / 2.8%         15.8% / 13.2%
-Standard-cell area, before / after (um2)         7,501 / 7,529       4,154 / 4,156
+SLVT share of logic cells, before / after        5.1% / 2.8%         14.4% / 12.2%
+Standard-cell area, before / after (um2)         7,501 / 7,529       n/a
 ===============================================  ==================  ==================
 
-The 206 cells added at the slice beyond the repairs are the inverters of the
-decomposed cells, and so are 47 at the top. The setup repair also resized 57
+The top's column is the layout with the fourth root delay step (see Flat
+timing below), dry-run again with ``make eco-dry-top`` at commit 3b1a2f3;
+its cell area was not reported. The 206 cells added at the slice beyond the
+repairs are the inverters of the decomposed cells, and so are 46 at the top. The setup repair also resized 57
 cells, all of them new or in place of banned ones. The die, the pins, the
 SRAMs and the slices stand where they stood, and every clock net keeps its
 pins (398 at the slice, 271 at the top). Both results are equivalent to the
@@ -129,8 +131,9 @@ full adders that had been SLVT::
     55.7 1052.5 ^ _78408_/CON (FAx1_ASAP7_75t_L)
     89.5 1142.0 ^ _78410_/SN (FAx1_ASAP7_75t_L)
 
-At the top, the drive-1 SLVT cells sit off the critical paths, and the
-scaled extraction costs 11.3 ps (81.8 to 70.5 ps).
+At the top, the drive-1 SLVT cells sit off the critical paths. On the
+layout before the fourth root delay step the scaled extraction cost 11.3 ps
+(81.8 to 70.5 ps).
 
 What failed on the way
 ----------------------
@@ -163,6 +166,36 @@ drive-1 cells alone brought the SLVT share from 100% to 27.2%. The self-test
 With the old cells locked, repair changed none of them. A setup margin of
 60 ps gave the same +33.0 ps after routing as 40 ps, and 10 ps gave +9.8 ps.
 
+Flat timing
+-----------
+
+The dry run timed each level alone. The ECO configuration of both levels
+(``make views-top-eco``, the top on the slice's ECO views) was then timed
+flat with ``make check-eco-flat-timing``, the crossing load taken with the
+scaled rules. Every check passed but the ports against the port engines'
+600 ps trees::
+
+    port inputs setup slack -6.6 ps, ev3_valid to u_slice3/u_queue.count[2]$_SDFF_PP0_/D
+    FAIL port inputs setup slack -6.6 ps
+
+The path is the one above, in slice 3: the LVT full adders and the slice's
+hold buffers at the counter's input. The frozen layout had +20.4 ps on the
+same check. The cause is the top's clock: three root delay steps left the
+latest sink at 524 ps and the registers' mean about 115 ps before the
+engines' trees, because the routed tree comes out about 30 ps faster than
+the placement estimate that the steps were counted on. The root delay may
+now bring the latest sink to 600 ps on that estimate (commit f639fb9), which
+gives a fourth step.
+
+=====================================  ===========  ===========
+Flat check at SS, flow's parasitics    3 steps      4 steps
+=====================================  ===========  ===========
+Frozen: port inputs setup              +20.4        +52.7
+Frozen: latest sink, skew              511.7, 49.8  543.1, 49.2
+ECO: port inputs setup                 -6.6         +25.8
+ECO: setup, hold (FF)                  +41.6, 13.5  +42.4, 13.5
+=====================================  ===========  ===========
+
 Projection
 ----------
 
@@ -173,5 +206,4 @@ moved, well within the planning figure of 3%. The slice keeps 33.0 ps of
 setup of the 67.7 ps it had on the scaled extraction.
 
 Not checked in this run: sign-off of either result (DRC, LVS, antenna, IR
-drop and its timing), the slice's views after its ECO and the top timed with
-them, and flat timing across the levels.
+drop and its timing). The flat timing above was run after it.

@@ -25,7 +25,7 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 13   top    rail stacks thinned        none      n/a     n/a  n/a     0 to 12    1      n/a         09
 14   top    open M6, ECO, PASS         cacdc77   +90.5   0    +17.6   0          0      4,154       09
 15   slice  kit update ECO, dry run    d47ebc3   +33.0   0    +13.5   n/a        0      7,529       10
-16   top    kit update ECO, dry run    d47ebc3   +70.2   0    +18.0   n/a        0      4,156       10
+16   top    kit update ECO, dry run    3b1a2f3   +72.6   0    +18.1   n/a        0      n/a         10
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
