@@ -15,6 +15,22 @@ cce_slice,setup_slack_ns,0.070033
 cce_slice,synth_cells,43692
 cce_slice,timed_endpoints,37960
 cce_slice,wire_length_um,347694
+cce_slice_eco,bench_cycles,6000
+cce_slice_eco,bench_events_per_cycle,1
+cce_slice_eco,bench_traffic_end_ns,17067
+cce_slice_eco,bench_traffic_start_ns,9567
+cce_slice_eco,cell_area_um2,7528.92
+cce_slice_eco,core_area_um2,16404.6
+cce_slice_eco,die_area_um2,16968.8
+cce_slice_eco,excepted_endpoints,0
+cce_slice_eco,exceptions,2
+cce_slice_eco,hold_slack_ns,0.013063
+cce_slice_eco,period_ns,1.25
+cce_slice_eco,power_mw,37.1646
+cce_slice_eco,setup_slack_ns,0.033615
+cce_slice_eco,synth_cells,43692
+cce_slice_eco,timed_endpoints,37960
+cce_slice_eco,wire_length_um,348528
 cce_top,bench_cycles,6000
 cce_top,bench_events_per_cycle,1
 cce_top,bench_traffic_end_ns,17067
@@ -32,3 +48,20 @@ cce_top,setup_slack_ns,0.088476
 cce_top,synth_cells,16598
 cce_top,timed_endpoints,23196
 cce_top,wire_length_um,376611
+cce_top_eco,bench_cycles,6000
+cce_top_eco,bench_events_per_cycle,1
+cce_top_eco,bench_traffic_end_ns,17067
+cce_top_eco,bench_traffic_start_ns,9567
+cce_top_eco,cell_area_um2,4149.83
+cce_top_eco,core_area_um2,169107
+cce_top_eco,die_area_um2,172770
+cce_top_eco,excepted_endpoints,336
+cce_top_eco,exceptions,14
+cce_top_eco,hold_slack_ns,0.01797
+cce_top_eco,max_delays_ns,11.25
+cce_top_eco,period_ns,1.25
+cce_top_eco,power_mw,302.756
+cce_top_eco,setup_slack_ns,0.060721
+cce_top_eco,synth_cells,16598
+cce_top_eco,timed_endpoints,23196
+cce_top_eco,wire_length_um,376667
