@@ -26,6 +26,7 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 14   top    open M6, ECO, PASS         cacdc77   +90.5   0    +17.6   0          0      4,154       09
 15   slice  kit update ECO, dry run    d47ebc3   +33.0   0    +13.5   n/a        0      7,529       10
 16   top    kit update ECO, dry run    3b1a2f3   +72.6   0    +18.1   n/a        0      n/a         10
+17   both   flat, crossing load        f639fb9   +84.7   0    +11.7   n/a        n/a    n/a         11
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
