@@ -424,9 +424,11 @@ The port engines launch and capture the event and grant interfaces through
 their own trees of 600 ps at the slow corner. A block whose registers see the
 clock earlier loses the difference from every input's budget, so delay
 buffers between the top's clock pin and the root of its tree bring the latest
-sink as near 585 ps at the slow corner as whole buffers of about 33 ps allow.
-They move every sink alike, leave the skew as it is, and are not counted
-against the trunk's 300 ps.
+sink as near 600 ps at the slow corner, on the placement estimate, as whole
+buffers of about 35 ps allow. The routed tree comes out about 30 ps faster
+than that estimate, which keeps the routed latest sink under the limit
+(553 ps flat in the release run). The buffers move every sink alike, leave
+the skew as it is, and are not counted against the trunk's 300 ps.
 
 The routed tree is faster at the fast corner than its estimate at global
 routing, and the port budgets, which follow the registers' mean arrival, move

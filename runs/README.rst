@@ -27,9 +27,16 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 15   slice  kit update ECO, dry run    d47ebc3   +33.0   0    +13.5   n/a        0      7,529       10
 16   top    kit update ECO, dry run    3b1a2f3   +72.6   0    +18.1   n/a        0      n/a         10
 17   both   flat, crossing load        f639fb9   +84.7   0    +11.7   n/a        n/a    n/a         11
+18   slice  release, sign-off PASS     db6aa1b   +70.0   0    +11.8   0          0      7,501       12
+19   top    release, sign-off PASS     db6aa1b   +88.5   0    +17.8   0          0      4,148       12
+20   slice  ECO, release, PASS         db6aa1b   +33.6   0    +13.1   0          0      7,529       12
+21   top    ECO, release, PASS         db6aa1b   +60.7   0    +18.0   0          0      4,150       12
+22   both   release, own checks, ECO   db6aa1b   +51.9   0    +13.0   n/a        n/a    n/a         12
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
 top's grid, of which the figures are those of the one that reached detailed
 routing. Runs 15 and 16 give the flow's figures on extraction with the
-update's scaled rules.
+update's scaled rules. Runs 18 to 22 are one ``make signoff`` with the
+release bars from a clean checkout; run 22 gives the flat check's figures of
+the ECO layouts, and run 17 those of the frozen ones.
