@@ -40,3 +40,10 @@ routing. Runs 15 and 16 give the flow's figures on extraction with the
 update's scaled rules. Runs 18 to 22 are one ``make signoff`` with the
 release bars from a clean checkout; run 22 gives the flat check's figures of
 the ECO layouts, and run 17 those of the frozen ones.
+
+The layouts are frozen at commit f639fb9: the routed databases of both
+levels that its flow builds are the start of the late kit update's ECO.
+Every later commit leaves the inputs of those stages as they are, and the
+release run (runs 18 to 22) rebuilt them with equal stage hashes and
+byte-equal DEFs. Its GDS files differ from earlier builds only in their time
+stamps (``strmcmp`` finds them equal).
