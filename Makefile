@@ -15,6 +15,10 @@ include flow/checks.mk
 # The late kit update's ECO
 include eco/eco.mk
 
+# Release 1.1's functional ECO
+include tools/eco.mk
+include eco/functional.mk
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS
 
@@ -37,11 +41,13 @@ export TYPICAL_LIBERTY := $(strip $(TYPICAL_LIBS))
 
 # Run a stage unless the sum of its inputs equals the one kept beside its output.
 # A stage's inputs include the previous stage's output, so a change runs on down the
-# flow only as far as the outputs change. File dates play no part.
+# flow only as far as the outputs change. File dates play no part. Release 1.0's copy of
+# a changed source counts under its own path in rtl/ or tb/, so that release 1.0's
+# stages keep the sums they were built with.
 # $(call stage,OUTPUT,INPUT FILES,COMMAND,LOG)
 define stage
 	@mkdir -p $(dir $(1)) $(dir $(4))
-	@sum=$$( (sha256sum $(2); echo '$(3)') | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( (sha256sum $(2); echo '$(3)') | sed 's|$(RELEASE_1_0)/||g' | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).inputs 2>/dev/null)" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -53,10 +59,26 @@ define stage
 	fi
 endef
 
+# Sources of release 1.1, and of release 1.0 for the layouts that its ECO starts from
+# make writes release 1.0's copy of each source that changed since, from the patch in eco/.
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_1_0 = build/release_1_0
+RELEASE_1_0_CHANGED = rtl/cce_slice.sv tb/cce_model_pkg.sv tb/cce_tb.sv
+RELEASE_1_0_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_1_0_CHANGED)),$(RELEASE_1_0)/$(file),$(file)))
+
+.PHONY: release-1.0-sources
+release-1.0-sources:
+	@rm -rf $(RELEASE_1_0) && mkdir -p $(RELEASE_1_0)
+	@cp --parents $(RELEASE_1_0_CHANGED) $(RELEASE_1_0)/
+	@patch -s -p1 -d $(RELEASE_1_0) < eco/release_1_0.patch
+	@cd $(RELEASE_1_0) && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 || \
+	  { echo "FAIL release 1.0's sources in $(RELEASE_1_0) differ from the released ones"; exit 1; }
+	@echo "Wrote release 1.0's $(RELEASE_1_0_CHANGED) into $(RELEASE_1_0)"
+
 # Slice
 SLICE := cce_slice
 SLICE_BUILD ?= build/$(SLICE)
-SLICE_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL ?= $(RELEASE_1_0_RTL)
 SLICE_FUNC_SDC := constraints/$(SLICE)_func.sdc
 SLICE_SHIFT_SDC := constraints/$(SLICE)_shift.sdc
 SLICE_CONFIG := flow/$(SLICE).cfg.tcl
@@ -75,7 +97,7 @@ SLICE_PNR_ENV := FLOW_CONFIG=$(SLICE_CONFIG) BUILD_DIR=$(SLICE_BUILD) NETLIST=$(
 # $(call slice_stage,OUTPUT,INPUT,SCRIPT)
 slice_stage = $(call stage,$(SLICE_BUILD)/$(1),$(2) $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/$(3).tcl $(PNR_FILES) $(SLOW_LIBS),$(SLICE_PNR_ENV) $(PNR) flow/$(3).tcl,$(SLICE_BUILD)/logs/$(3).log)
 
-synth-slice:
+synth-slice: release-1.0-sources
 	$(call stage,$(SLICE_NETLIST),$(SLICE_RTL) $(SLICE_FUNC_SDC) $(SYNTH_FILES) $(SLOW_LIBS),$(SLICE_SYNTH_ENV) $(SYNTH),$(SLICE_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area\|^worst" $(SLICE_BUILD)/synth/results.rpt || true
 
@@ -154,7 +176,7 @@ handoff = rm -rf $(HANDOFF)/$(3)/$(2) && mkdir -p $(HANDOFF)/$(3)/$(2) && \
   ls $(HANDOFF)/$(3)/$(2)
 
 .PHONY: views handoff-frozen handoff-eco commit-views
-views: handoff-frozen handoff-eco
+views: handoff-frozen handoff-eco handoff-eco2
 
 handoff-frozen: views-slice views-top
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
@@ -174,7 +196,7 @@ handoff-eco: views-slice-eco views-top-eco
 
 # Copy the abstracts and timing models into views/, after a change that moves them
 commit-views: views
-	@for configuration in frozen eco; do \
+	@for configuration in frozen eco eco2; do \
 	  for level in $(SLICE) $(TOP); do \
 	    mkdir -p views/$$configuration/$$level && \
 	    cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
@@ -230,22 +252,24 @@ power-sources: pdn-top
 # Continuous integration, a target a step; .ci/run runs them side by side where they
 # don't depend on one another, and counts them
 CI_OUT = build/ci
-CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early ci-top-early
+CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early ci-top-early \
+  ci-slice-eco2-synthesis
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL of release 1.1
 # The two levels' bench and mutant runs go side by side, and share the cores.
 CI_JOBS ?= 7
 
 ci-slice-function:
-	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
+	signoff run signoff/cce_slice_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
 
 ci-top-function:
-	signoff run signoff/cce_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
+	signoff run signoff/cce_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
 
-# The slice through placement, held to its floorplan and scan targets
+# The slice through placement from release 1.0's RTL, the start of every released layout,
+# held to its floorplan and scan targets
 ci-slice-place: place-slice check-slice test-check-slice
 
 ci-slice-equivalence: equiv-placed-slice
@@ -257,22 +281,41 @@ ci-slice-early: place-slice
 ci-top-early: synth-top
 	signoff run signoff/cce_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early -j $(THREADS)
 
+# The ECO's synthesis of the release 1.1 RTL, proved equal to it
+ci-slice-eco2-synthesis: equiv-synth-slice-eco2
+
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off of every level from RTL to GDS, then the project's own checks beside it.
-# Each part runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS = --release applies the release bars.
-SIGNOFF_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
-  check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco check-selftest
+# Sign-off of release 1.1 from RTL to GDS, then the project's own checks beside it.
+# Release 1.0's layouts are rebuilt as the base of the ECO, with the stage sums they were
+# built with, but no longer signed off here: their RTL has the sample stride fault.
+# signoff-release-1.0 runs their sign-off. Each part runs even when one before it fails,
+# and the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars.
+SIGNOFF_PARTS = layouts-release-1.0 signoff-slice-eco2 signoff-top-eco2 equiv-slice-eco2 \
+  check-eco2 check-xprop check-selftest
+RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
+  check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff $(filter signoff-%,$(SIGNOFF_PARTS))
+.PHONY: signoff signoff-release-1.0 layouts-release-1.0 $(filter signoff-%,$(SIGNOFF_PARTS) $(RELEASE_1_0_PARTS))
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_PARTS)
 
+signoff-release-1.0:
+	$(MAKE) -k $(RELEASE_1_0_PARTS) XPROP_RTL="$(RELEASE_1_0_RTL)"
+
+layouts-release-1.0: handoff-frozen handoff-eco
+
+signoff-slice-eco2: handoff-eco2
+	signoff run signoff/$(SLICE)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco2: handoff-eco2 signoff-slice-eco2
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.0's sign-off, as it was run for that release
 signoff-slice: handoff-frozen
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

@@ -186,7 +186,8 @@ check-scan:
 
 # Control outputs after reset, in four states from X
 XPROP = $(CHECKS)/xprop
-XPROP_FILES = $(TOP_RTL) tb/models/fakeregfile_128x64.sv tb/models/icg_cells.sv tests/xprop_tb.sv
+XPROP_RTL ?= $(RTL)
+XPROP_FILES = $(XPROP_RTL) tb/models/fakeregfile_128x64.sv tb/models/icg_cells.sv tests/xprop_tb.sv
 XPROP_PLUSARGS =
 
 check-xprop:

@@ -1,6 +1,6 @@
 # Slice sign-off configuration
 include = ["signoff/cce_slice.limits.toml", "signoff/cce_slice.sources.toml"]
-design = "designs/cce_slice.json"
+design = "designs/cce_slice_1_0.json"
 
 [[mode]]
 name = "func"

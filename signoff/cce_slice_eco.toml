@@ -1,6 +1,6 @@
 # Slice sign-off configuration, late kit update ECO
 include = ["signoff/cce_slice.limits.toml", "signoff/cce_slice.sources.toml"]
-design = "designs/cce_slice.json"
+design = "designs/cce_slice_1_0.json"
 
 # The update raises M1 to M7 capacitance by 8%, and every corner extracts with the
 # scaled rules that make eco-kit writes

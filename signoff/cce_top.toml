@@ -1,6 +1,6 @@
 # Top sign-off configuration
 include = ["signoff/cce_top.limits.toml", "signoff/cce_top.sources.toml"]
-design = "designs/cce_top.json"
+design = "designs/cce_top_1_0.json"
 
 # The routed slice's views
 [vars]

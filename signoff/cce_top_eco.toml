@@ -1,6 +1,6 @@
 # Top sign-off configuration, late kit update ECO
 include = ["signoff/cce_top.limits.toml", "signoff/cce_top.sources.toml"]
-design = "designs/cce_top.json"
+design = "designs/cce_top_1_0.json"
 
 # The update raises M1 to M7 capacitance by 8%, and every corner extracts with the
 # scaled rules that make eco-kit writes

@@ -1,0 +1,144 @@
+# Release 1.1: the sample stride fix as a functional ECO on the late kit update's layouts
+
+SLICE_ECO2_BUILD = build/$(SLICE)_eco2
+TOP_ECO2_BUILD = build/$(TOP)_eco2
+SLICE_ECO2_VIEWS = $(SLICE_ECO2_BUILD)/views
+SLICE_ECO2_NETLIST = $(SLICE_ECO2_BUILD)/synth/$(SLICE).v
+SLICE_ECO2_ENV = $(subst BUILD_DIR=$(SLICE_BUILD),BUILD_DIR=$(SLICE_ECO2_BUILD),$(SLICE_PNR_ENV))
+TOP_ECO2_ENV = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(TOP_ECO2_BUILD),$(subst $(SLICE_VIEWS)/,$(SLICE_ECO2_VIEWS)/,$(TOP_PNR_ENV)))
+SLICE_ECO2_GDS_MERGE = $(subst $(SLICE_BUILD)/,$(SLICE_ECO2_BUILD)/,$(SLICE_GDS_MERGE))
+TOP_ECO2_GDS_MERGE = $(subst $(TOP_BUILD)/,$(TOP_ECO2_BUILD)/,$(subst $(SLICE_BUILD)/,$(SLICE_ECO2_BUILD)/,$(TOP_GDS_MERGE)))
+ECO2_ENDPOINTS = eco/sample_stride.endpoints
+ECO2_FILES = eco/functional.tcl eco/layout_procs.tcl $(BANNED_CELLS) $(ECO_RULES) $(ECO_ESTIMATES) $(PNR_FILES) \
+  $(SLOW_LIBS) $(FAST_LIBS)
+
+.PHONY: synth-slice-eco2 patch-slice-eco2 final-slice-eco2 views-slice-eco2 equiv-slice-eco2 \
+  final-top-eco2 views-top-eco2 handoff-eco2
+
+# Synthesize the whole slice from the new RTL, banned masters barred
+SLICE_ECO2_SYNTH_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth SYNTH_SDC=$(SLICE_FUNC_SDC) \
+  DESIGN_RTL="$(RTL)" CONNECTIONS=$(CONNECTIONS) BANNED_CELLS=$(BANNED_CELLS)
+synth-slice-eco2: eco-kit
+	$(call stage,$(SLICE_ECO2_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO2_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth.log)
+	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth/results.rpt
+
+# Find the changed endpoints and copy their new logic, cut where the layout has it already
+SLICE_ECO2_PATCH = $(SLICE_ECO2_BUILD)/patch.tcl
+patch-slice-eco2: synth-slice-eco2 final-slice-eco
+	$(call stage,$(SLICE_ECO2_PATCH),$(SLICE_ECO2_NETLIST) $(SLICE_ECO_VIEWS)/$(SLICE).v eco/functional_patch.py $(ECO2_ENDPOINTS) $(SLOW_LIBS),python3 eco/functional_patch.py --new $(SLICE_ECO2_NETLIST) --old $(SLICE_ECO_VIEWS)/$(SLICE).v --lib $(LIBERTY) --ignore-port "scan_out*" --endpoints $(ECO2_ENDPOINTS) --out $(SLICE_ECO2_PATCH) --report $(SLICE_ECO2_BUILD)/reports/patch.rpt,$(SLICE_ECO2_BUILD)/logs/patch.log)
+	@grep -v "^  " $(SLICE_ECO2_BUILD)/reports/patch.rpt
+	@tail -1 $(SLICE_ECO2_BUILD)/reports/patch.rpt | grep -qx PASS || { echo "FAIL: the patch differs from the new netlist"; exit 1; }
+
+# Insert the patch into the late kit update's routed slice, then write its final database
+final-slice-eco2: patch-slice-eco2
+	$(call stage,$(SLICE_ECO2_BUILD)/eco.def,$(SLICE_ECO_BUILD)/final.odb $(SLICE_ECO2_PATCH) $(SLICE_CONFIG) $(SLICE_FUNC_SDC) $(ECO2_FILES),mkdir -p $(SLICE_ECO2_BUILD)/reports && cp $(SLICE_ECO_BUILD)/final.odb $(SLICE_ECO2_BUILD)/start.odb && $(SLICE_ECO2_ENV) $(call eco_env,$(SLICE_ECO2_BUILD)) ECO_DB=$(SLICE_ECO2_BUILD)/start.odb PATCH=$(SLICE_ECO2_PATCH) $(PNR) eco/functional.tcl,$(SLICE_ECO2_BUILD)/logs/eco.log)
+	@cat $(SLICE_ECO2_BUILD)/reports/eco_summary.rpt
+	@tail -1 $(SLICE_ECO2_BUILD)/reports/eco_summary.rpt | grep -qx PASS || { echo "FAIL: the ECO of $(SLICE_ECO2_BUILD) misses a target"; exit 1; }
+	$(call stage,$(SLICE_ECO2_BUILD)/final.def,$(SLICE_ECO2_BUILD)/eco.def $(SLICE_CONFIG) $(ECO_FINAL_FILES),$(SLICE_ECO2_ENV) ECO_RULES=$(ECO_RULES) $(PNR) eco/final.tcl,$(SLICE_ECO2_BUILD)/logs/final.log)
+	$(call stage,$(SLICE_ECO2_BUILD)/final.gds,$(SLICE_ECO2_BUILD)/final.def $(KIT_LEFS) $(KIT_GDS),$(SLICE_ECO2_GDS_MERGE),$(SLICE_ECO2_BUILD)/logs/gds.log)
+
+# Prove the ECO slice, scan held off, equal to the new RTL
+equiv-slice-eco2: final-slice-eco2
+	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_VIEWS)/$(SLICE).v,$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence)
+
+# Write the top's views of the ECO slice, one corner a session
+SLICE_ECO2_VIEW_FILES = $(SLICE_ECO2_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES)
+views-slice-eco2: final-slice-eco2
+	$(call stage,$(SLICE_ECO2_VIEWS)/$(SLICE)_slow.lib,$(SLICE_ECO2_VIEW_FILES) $(SLOW_LIBS),$(SLICE_ECO2_ENV) CORNER=slow $(PNR) flow/views.tcl,$(SLICE_ECO2_BUILD)/logs/views_slow.log)
+	$(call stage,$(SLICE_ECO2_VIEWS)/$(SLICE)_fast.lib,$(SLICE_ECO2_VIEW_FILES) $(FAST_LIBS),$(SLICE_ECO2_ENV) CORNER=fast $(PNR) flow/views.tcl,$(SLICE_ECO2_BUILD)/logs/views_fast.log)
+	$(call stage,$(SLICE_ECO2_VIEWS)/$(SLICE)_typical.lib,$(SLICE_ECO2_VIEW_FILES) $(TYPICAL_LIBS),$(SLICE_ECO2_ENV) CORNER=typical $(PNR) flow/views.tcl,$(SLICE_ECO2_BUILD)/logs/views_typical.log)
+
+# Time the late kit update's routed top again with the new slice views, and repair only
+# what that calls for
+final-top-eco2: views-slice-eco2 final-top-eco
+	$(call stage,$(TOP_ECO2_BUILD)/eco.def,$(TOP_ECO_BUILD)/final.odb $(TOP_CONFIG) $(TOP_FUNC_SDC) eco/retime.tcl eco/layout_procs.tcl $(ECO2_FILES) $(SLICE_ECO2_VIEWS)/$(SLICE).lef $(SLICE_ECO2_VIEWS)/$(SLICE)_slow.lib $(SLICE_ECO2_VIEWS)/$(SLICE)_fast.lib,mkdir -p $(TOP_ECO2_BUILD)/reports && cp $(TOP_ECO_BUILD)/final.odb $(TOP_ECO2_BUILD)/start.odb && $(TOP_ECO2_ENV) $(call eco_env,$(TOP_ECO2_BUILD)) ECO_DB=$(TOP_ECO2_BUILD)/start.odb $(PNR) eco/retime.tcl,$(TOP_ECO2_BUILD)/logs/eco.log)
+	@cat $(TOP_ECO2_BUILD)/reports/eco_summary.rpt
+	@tail -1 $(TOP_ECO2_BUILD)/reports/eco_summary.rpt | grep -qx PASS || { echo "FAIL: the ECO of $(TOP_ECO2_BUILD) misses a target"; exit 1; }
+	$(call stage,$(TOP_ECO2_BUILD)/final.def,$(TOP_ECO2_BUILD)/eco.def $(TOP_CONFIG) $(ECO_FINAL_FILES) $(SLICE_ECO2_VIEWS)/$(SLICE).lef,$(TOP_ECO2_ENV) ECO_RULES=$(ECO_RULES) $(PNR) eco/final.tcl,$(TOP_ECO2_BUILD)/logs/final.log)
+	$(call stage,$(TOP_ECO2_BUILD)/final.gds,$(TOP_ECO2_BUILD)/final.def $(SLICE_ECO2_BUILD)/final.gds $(SLICE_ECO2_VIEWS)/$(SLICE).lef $(KIT_LEFS) $(KIT_GDS),$(TOP_ECO2_GDS_MERGE),$(TOP_ECO2_BUILD)/logs/gds.log)
+
+# Write the ECO top's own views, one corner a session
+TOP_ECO2_VIEW_ENV = $(TOP_ECO2_ENV) SLICE_TYPICAL_LIBERTY=$(SLICE_ECO2_VIEWS)/$(SLICE)_typical.lib
+TOP_ECO2_VIEW_FILES = $(TOP_ECO2_BUILD)/final.def $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/views.tcl flow/top_views.tcl $(PNR_FILES) \
+  $(SLICE_ECO2_VIEWS)/$(SLICE)_slow.lib $(SLICE_ECO2_VIEWS)/$(SLICE)_fast.lib $(SLICE_ECO2_VIEWS)/$(SLICE)_typical.lib
+views-top-eco2: final-top-eco2
+	$(call stage,$(TOP_ECO2_BUILD)/views/$(TOP)_slow.lib,$(TOP_ECO2_VIEW_FILES) $(SLOW_LIBS),$(TOP_ECO2_VIEW_ENV) CORNER=slow $(PNR) flow/top_views.tcl,$(TOP_ECO2_BUILD)/logs/views_slow.log)
+	$(call stage,$(TOP_ECO2_BUILD)/views/$(TOP)_fast.lib,$(TOP_ECO2_VIEW_FILES) $(FAST_LIBS),$(TOP_ECO2_VIEW_ENV) CORNER=fast $(PNR) flow/top_views.tcl,$(TOP_ECO2_BUILD)/logs/views_fast.log)
+	$(call stage,$(TOP_ECO2_BUILD)/views/$(TOP)_typical.lib,$(TOP_ECO2_VIEW_FILES) $(TYPICAL_LIBS),$(TOP_ECO2_VIEW_ENV) CORNER=typical $(PNR) flow/top_views.tcl,$(TOP_ECO2_BUILD)/logs/views_typical.log)
+
+# Hand-off views of release 1.1
+handoff-eco2: views-slice-eco2 views-top-eco2
+	$(call mode_sdc,$(SLICE_ECO2_BUILD),$(SLICE_ECO2_ENV),$(SLICE),func)
+	$(call mode_sdc,$(SLICE_ECO2_BUILD),$(SLICE_ECO2_ENV),$(SLICE),shift)
+	$(call mode_sdc,$(TOP_ECO2_BUILD),$(TOP_ECO2_ENV),$(TOP),func)
+	$(call mode_sdc,$(TOP_ECO2_BUILD),$(TOP_ECO2_ENV),$(TOP),shift)
+	@$(call handoff,$(SLICE_ECO2_BUILD),$(SLICE),eco2)
+	@$(call handoff,$(TOP_ECO2_BUILD),$(TOP),eco2)
+
+# Own checks on the release 1.1 layouts
+# Each reads the sign-off run's layout, netlist and parasitics where one exists, and else
+# the ECO flow's own.
+ECO2_CHECKS = $(CHECKS)/eco2
+SLICE_ECO2_CHECK_DEF = $(call signoff_or,$(SLICE)_eco2,layout/final.def,$(SLICE_ECO2_BUILD)/final.def)
+TOP_ECO2_CHECK_DEF = $(call signoff_or,$(TOP)_eco2,layout/final.def,$(TOP_ECO2_BUILD)/final.def)
+SLICE_ECO_START_DEF = $(SLICE_ECO_BUILD)/final.def
+TOP_ECO_START_DEF = $(TOP_ECO_BUILD)/final.def
+ECO2_CHECK_VARIABLES = \
+  SLICE_CHECK_NETLIST=$(call signoff_or,$(SLICE)_eco2,layout/final.v,$(SLICE_ECO2_VIEWS)/$(SLICE).v) \
+  SLICE_CHECK_SPEF_SLOW=$(call signoff_or,$(SLICE)_eco2,parasitics/SS.spef,$(SLICE_ECO2_VIEWS)/$(SLICE).spef) \
+  SLICE_CHECK_SPEF_FAST=$(call signoff_or,$(SLICE)_eco2,parasitics/FF.spef,$(SLICE_ECO2_VIEWS)/$(SLICE).spef) \
+  SLICE_CHECK_DEF=$(SLICE_ECO2_CHECK_DEF) \
+  TOP_CHECK_NETLIST=$(call signoff_or,$(TOP)_eco2,layout/final.v,$(TOP_ECO2_BUILD)/views/$(TOP).v) \
+  TOP_CHECK_SPEF_SLOW=$(call signoff_or,$(TOP)_eco2,parasitics/SS.spef,$(TOP_ECO2_BUILD)/views/$(TOP).spef) \
+  TOP_CHECK_SPEF_FAST=$(call signoff_or,$(TOP)_eco2,parasitics/FF.spef,$(TOP_ECO2_BUILD)/views/$(TOP).spef) \
+  TOP_CHECK_DEF=$(TOP_ECO2_CHECK_DEF)
+
+# The functional ECO may touch under 1% of the standard cells it starts from
+ECO2_TOUCHED_LIMIT = 1
+
+.PHONY: check-eco2 check-eco2-compare check-eco2-flat-timing check-eco2-cells check-eco2-ir-sum check-eco2-scan
+
+# Banned instances, the share of cells touched, and macros and slices in place, against
+# the late kit update's layouts
+check-eco2-compare:
+	@mkdir -p $(ECO2_CHECKS)
+	@failed=0; \
+	python3 scripts/eco_compare.py --level $(SLICE) --frozen $(SLICE_ECO_START_DEF) --eco $(SLICE_ECO2_CHECK_DEF) \
+	  --banned $(BANNED_CELLS) --touched-limit $(ECO2_TOUCHED_LIMIT) 2>&1 | tee $(ECO2_CHECKS)/compare_$(SLICE).log || failed=1; \
+	python3 scripts/eco_compare.py --level $(TOP) --frozen $(TOP_ECO_START_DEF) --eco $(TOP_ECO2_CHECK_DEF) \
+	  --banned $(BANNED_CELLS) --touched-limit $(ECO2_TOUCHED_LIMIT) 2>&1 | tee $(ECO2_CHECKS)/compare_$(TOP).log || failed=1; \
+	$(call verdict,release 1.1 against the late kit update's layouts)
+
+# Flat timing with the update's rules for the crossing load as well
+check-eco2-flat-timing:
+	@$(SUBMAKE) check-flat-timing FLAT=$(ECO2_CHECKS)/flat_timing CROSSING=$(ECO2_CHECKS)/crossing \
+	  RCX_RULES=$(ECO_RULES) $(ECO2_CHECK_VARIABLES)
+
+check-eco2-cells: CELLS = $(ECO2_CHECKS)/cells
+check-eco2-cells:
+	@mkdir -p $(CELLS)
+	@failed=0; \
+	$(call check_cells,$(SLICE),eco2,$(SLICE_ECO2_CHECK_DEF)); \
+	$(call check_cells,$(TOP),eco2,$(TOP_ECO2_CHECK_DEF)); \
+	$(call verdict,cells of the release 1.1 layouts)
+
+check-eco2-ir-sum:
+	@$(SUBMAKE) check-ir-sum SLICE_IR_REPORT=$(SIGNOFF_RUNS)/$(SLICE)_eco2/report.json \
+	  TOP_IR_REPORT=$(SIGNOFF_RUNS)/$(TOP)_eco2/report.json
+
+check-eco2-scan: $(CELL_MODELS)
+	@$(SUBMAKE) check-scan SCAN=$(ECO2_CHECKS)/scan $(ECO2_CHECK_VARIABLES)
+
+check-eco2:
+	@failed=0; \
+	$(SUBMAKE) check-eco2-compare || failed=1; \
+	$(SUBMAKE) check-eco2-flat-timing || failed=1; \
+	$(SUBMAKE) check-eco2-cells || failed=1; \
+	$(SUBMAKE) check-eco2-ir-sum || failed=1; \
+	$(SUBMAKE) check-eco2-scan || failed=1; \
+	$(call verdict,own checks of the release 1.1 layouts)
+
+# Prove the ECO's synthesis equal to the new RTL
+.PHONY: equiv-synth-slice-eco2
+equiv-synth-slice-eco2: synth-slice-eco2
+	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth)
