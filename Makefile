@@ -293,16 +293,31 @@ print-ci-steps:
 # built with, but no longer signed off here: their RTL has the sample stride fault.
 # signoff-release-1.0 runs their sign-off. Each part runs even when one before it fails,
 # and the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars.
-SIGNOFF_PARTS = layouts-release-1.0 signoff-slice-eco2 signoff-top-eco2 equiv-slice-eco2 \
-  check-eco2 check-xprop check-selftest
+# The layouts are built first. The sign-off runs and the checks that read them then go one
+# after another, and beside them the proofs, the four-state run and the self-tests, on
+# SIDE_THREADS cores.
+SIGNOFF_CHAIN = signoff-slice-eco2 signoff-top-eco2 check-eco2
+SIGNOFF_SIDE = equiv-slice-eco2 check-xprop check-selftest check-eco2-selftest
 RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
   check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco
 SIGNOFF_JOBS ?= $(THREADS)
+SIDE_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release-1.0 layouts-release-1.0 $(filter signoff-%,$(SIGNOFF_PARTS) $(RELEASE_1_0_PARTS))
+.PHONY: signoff signoff-chain signoff-side signoff-release-1.0 layouts-release-1.0 \
+  $(filter signoff-%,$(SIGNOFF_CHAIN) $(RELEASE_1_0_PARTS))
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_PARTS)
+	@failed=0; \
+	$(MAKE) -k layouts-release-1.0 handoff-eco2 || failed=1; \
+	$(MAKE) -k -j 2 signoff-chain signoff-side || failed=1; \
+	if [ $$failed = 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: a part failed"; fi; \
+	exit $$failed
+
+signoff-chain:
+	$(MAKE) -k -j 1 $(SIGNOFF_CHAIN)
+
+signoff-side:
+	$(MAKE) -k -j 1 THREADS=$(SIDE_THREADS) $(SIGNOFF_SIDE)
 
 signoff-release-1.0:
 	$(MAKE) -k $(RELEASE_1_0_PARTS) XPROP_RTL="$(RELEASE_1_0_RTL)"

@@ -37,9 +37,12 @@ final-slice-eco2: patch-slice-eco2
 	$(call stage,$(SLICE_ECO2_BUILD)/final.def,$(SLICE_ECO2_BUILD)/eco.def $(SLICE_CONFIG) $(ECO_FINAL_FILES),$(SLICE_ECO2_ENV) ECO_RULES=$(ECO_RULES) $(PNR) eco/final.tcl,$(SLICE_ECO2_BUILD)/logs/final.log)
 	$(call stage,$(SLICE_ECO2_BUILD)/final.gds,$(SLICE_ECO2_BUILD)/final.def $(KIT_LEFS) $(KIT_GDS),$(SLICE_ECO2_GDS_MERGE),$(SLICE_ECO2_BUILD)/logs/gds.log)
 
-# Prove the ECO slice, scan held off, equal to the new RTL
-equiv-slice-eco2: final-slice-eco2
-	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_VIEWS)/$(SLICE).v,$(SLICE_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence)
+# Prove the ECO slice, scan held off, equal to the new RTL in two steps: the new
+# synthesis equal to the RTL, and the ECO netlist equal to the new synthesis register by
+# register. A direct proof against the RTL had not ended after 20 minutes, because the
+# synthesis hints no longer describe the logic that the ECO kept.
+equiv-slice-eco2: equiv-synth-slice-eco2 final-slice-eco2
+	$(call netlist_equivalence,$(SLICE),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_VIEWS)/$(SLICE).v,$(SLICE_ECO2_BUILD)/equivalence_synth/in/reference.v.boxes,$(SLICE_ECO2_BUILD)/equivalence)
 
 # Write the top's views of the ECO slice, one corner a session
 SLICE_ECO2_VIEW_FILES = $(SLICE_ECO2_BUILD)/final.def $(SLICE_CONFIG) $(SLICE_FUNC_SDC) flow/views.tcl $(PNR_FILES)
@@ -142,3 +145,26 @@ check-eco2:
 .PHONY: equiv-synth-slice-eco2
 equiv-synth-slice-eco2: synth-slice-eco2
 	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth)
+
+# Self-test: the ECO's own checks must each fail on a bad input
+ECO2_SELFTEST = $(CHECKS)/selftest_eco2
+.PHONY: check-eco2-selftest
+check-eco2-selftest:
+	@mkdir -p $(ECO2_SELFTEST)
+	@failed=0; SELFTEST=$(ECO2_SELFTEST); \
+	$(call expect_failure,unpatched_netlist,NOT-EQUIVALENT,$(SUBMAKE) equiv-eco2-unpatched); \
+	$(call expect_failure,unchanged_design,^FAIL no endpoint changed,python3 eco/functional_patch.py \
+	  --new $(SLICE_ECO_VIEWS)/$(SLICE).v --old $(SLICE_ECO_VIEWS)/$(SLICE).v --lib $(LIBERTY) --ignore-port "scan_out*" \
+	  --out $(ECO2_SELFTEST)/unchanged.tcl --report $(ECO2_SELFTEST)/unchanged.rpt); \
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /_ASAP7_75t_/ && /PLACED/ && ++count % 50 == 0 { sub(/PLACED \( [0-9]+/, "PLACED ( 0") } { print }' \
+	  $(SLICE_ECO2_CHECK_DEF) > $(ECO2_SELFTEST)/moved_cells.def || failed=1; \
+	$(call expect_failure,moved_cells,^FAIL .* standard cells touched,python3 scripts/eco_compare.py --level $(SLICE) \
+	  --frozen $(SLICE_ECO_START_DEF) --eco $(ECO2_SELFTEST)/moved_cells.def --banned $(BANNED_CELLS) \
+	  --touched-limit $(ECO2_TOUCHED_LIMIT)); \
+	$(call verdict,self-test of the release 1.1 checks)
+
+# The kit update's netlist, without the patch, against the new synthesis
+.PHONY: equiv-eco2-unpatched
+equiv-eco2-unpatched:
+	$(call netlist_equivalence,$(SLICE),$(SLICE_ECO2_NETLIST),$(SLICE_ECO_VIEWS)/$(SLICE).v,$(SLICE_ECO2_BUILD)/equivalence_synth/in/reference.v.boxes,$(ECO2_SELFTEST)/unpatched)
