@@ -163,9 +163,9 @@ Second reading
      - 256 connections with a window of 4 keep 1,024 packets outstanding; every
        acknowledgment is older than the last 512 grants, so no sample is ever
        taken and no window is cut.
-     - A per-port sample stride of 2^k (k up to 3): only sequences with k zero
-       low bits are stamped, and the ring covers 512 x 2^k outstanding
-       packets. Acknowledgments without a sample are counted, so software can
+     - A per-port sample stride of 2^k (k up to 3): one sequence in each group
+       of 2^k is stamped (chosen as in D1 since release 1.1), and the ring
+       covers 512 x 2^k outstanding packets. Acknowledgments without a sample are counted, so software can
        see that the stride is too small.
      - ``test=cases``: 1,024 outstanding, no samples at stride 1, samples and
        cuts at stride 2.
@@ -200,3 +200,38 @@ Second reading
        from 4,095 to 0.
      - Ceilings and initial windows above 4095.0 refused.
      - ``test=cases``: such a profile and such a setup refused.
+
+Release 1.1
+-----------
+
+The plan of the 512-connection derivative was reviewed after release 1.0 in
+the same way, from the requirements, the plan, the locked limits and the
+released design's figures. One finding is a fault of release 1.0 itself and
+is fixed by release 1.1. The derivative's own findings are for its work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - Under stride 2^k only sequences with k zero low bits were sampled. With
+       N connections granted in turn and N a multiple of 2^k, each connection
+       keeps one low digit, so those whose digit is not zero never get a
+       sample and their windows neither grow nor cut. Stride 2 with 64
+       backlogged connections of equal window: 32 never sampled.
+     - The sampled sequence of each group of 2^k is the one whose k-bit
+       digits XOR to zero, the same on send and acknowledgment, with no new
+       state (Sandfly-CCE specification, section Ring entry). Made as a
+       functional ECO on the late kit update's layouts.
+     - ``test=stride``, which fails on release 1.0's RTL (run 23); the ECO's
+       equivalence proof and sign-off of ``cce_slice_eco2`` and
+       ``cce_top_eco2``.
+   * - D4
+     - ``signoff lock`` fails while the project lacks equal copies of the
+       derivative's two limits files.
+     - The whole lock is copied, the derivative's limits included.
+     - ``signoff lock`` in CI.

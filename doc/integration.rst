@@ -105,10 +105,12 @@ slice and 1.9% in the top.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels, for the frozen layouts and
-for the late kit update's ECO, into ``build/handoff/frozen`` and
-``build/handoff/eco``. The abstracts and timing models are also committed in
-``views/``, and sign-off compares them with every rebuild.
+``make views`` writes the views of both levels into ``build/handoff``:
+release 1.1 in ``eco2``, and release 1.0's frozen layouts and late kit update
+in ``frozen`` and ``eco``. Integrate release 1.1. The abstracts and timing
+models are also committed in ``views/``, and sign-off compares them with
+every rebuild. Release 1.1's abstracts equal those of the late kit update,
+since its ECO keeps every pin and the outline.
 
 ======================================  ================================================  ==============================================
 View                                    How it is made                                    What it is checked against
@@ -132,6 +134,23 @@ View                                    How it is made                          
 ======================================  ================================================  ==============================================
 
 Paths that run through the SRAMs rest on their typical-only Liberty view, so
-the slice's models at SS and FF, a  nd the top's, are estimates on those
-paths. The top's models hold the s  lices as their own Liberty models, not
+the slice's models at SS and FF, and the top's, are estimates on those
+paths. The top's models hold the slices as their own Liberty models, not
 flat.
+
+Changes after hand-off
+----------------------
+
+Release 1.1 changes the round-trip sampling under a sample stride (finding D1
+of the design review) in the slice alone. It was made as a functional ECO on
+the late kit update's routed databases: 89 cells were added and 34 removed in
+the slice, each placed near the pins it drives and reads, only their nets
+were routed again, and every other cell, the pins, the SRAMs and the clock
+tree stayed where they were. The top's layout is unchanged and was timed again
+with the new slice models. For software, the only change is which sequence
+of each stride group gives a delay sample (Sandfly-CCE interface, section
+Slice ports).
+
+The design holds no spare cells, so no ECO of it can be metal-only: a change
+of logic adds cells on the base layers, and the masks of every layer that
+the new cells and their wires reach change with it.

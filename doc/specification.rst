@@ -103,12 +103,30 @@ bits 63:32 otherwise. After reset every entry holds connection 511 and
 stamp 0.
 
 Each port has a sample stride of 2^k packets (k = 0 to 3, set by the port
-control command, 0 after reset). A send of sequence ``s`` writes its entry
-only when the low k bits of ``s`` are zero, at slot ``(s >> k) mod 512``. The
-ring therefore covers 512 x 2^k sequences. An acknowledgment of sequence
-``s`` gives a delay sample when all of the following hold:
+control command, 0 after reset). The sequences fall into groups of 2^k that
+share ``s >> k``, and one sequence of each group is sampled. Split the 23-bit
+sequence into k-bit digits, ``s[k-1:0]``, ``s[2k-1:k]`` and so on, the last
+digit holding the bits that remain above a multiple of k, zero-extended. A
+sequence is sampled when the XOR of all its digits is zero. The sampled
+sequence of a group is therefore the one whose low digit equals the XOR of
+the group's higher digits, a fixed function of ``s >> k``. With k = 0 every
+sequence is sampled, and with k = 1 the sequences of even parity are.
 
-* the low k bits of ``s`` are zero,
+=====  ===================================================================
+k      Sampled when
+=====  ===================================================================
+0      always
+1      ``^s == 0``
+2      ``s[1:0] ^ s[3:2] ^ ... ^ s[21:20] ^ {1'b0, s[22]} == 0``
+3      ``s[2:0] ^ s[5:3] ^ ... ^ s[20:18] ^ {1'b0, s[22:21]} == 0``
+=====  ===================================================================
+
+A send of a sampled sequence ``s`` writes its entry at slot
+``(s >> k) mod 512``, and other sends write nothing. The ring therefore covers
+512 x 2^k sequences. An acknowledgment of sequence ``s`` gives a delay sample
+when all of the following hold:
+
+* ``s`` is sampled,
 * the entry at slot ``(s >> k) mod 512`` holds the acknowledgment's connection,
 * ``(next - 1 - s) mod 2^23`` is below 512 x 2^k, where ``next`` is the
   slice's sequence counter (the sequence of the next grant) while the
@@ -128,6 +146,38 @@ one sequence in 2^k is sampled and the window grows 2^k times more slowly,
 so such a port should use profiles with a step 2^k times larger. Change the
 stride only while the port has no packets outstanding, because entries
 written under the old stride are read at other slots under the new one.
+
+The sampled place must move from group to group, because the transmit
+scheduler grants connections in turn. With N connections granted in turn,
+connection c gets the sequences c, c + N, c + 2N and so on (mod 2^23). Release
+1.0 sampled the sequences whose low k bits are zero. When N is a multiple of
+2^k, every sequence of a connection then has the same low digit, so only the
+connections whose low digit is zero were ever sampled (at stride 2 with 64
+connections, 32 of them never). With the XOR rule no count N starves a
+connection. Write N = 2^a x m with m odd. Over one cycle of the counter
+(2^(23-a) grants to each connection), connection c gets every sequence
+``s`` with ``s mod 2^a = c mod 2^a`` exactly once, because m is invertible
+modulo 2^(23-a). If a full digit lies above bit a, which holds for every N
+below 2^19 and so for every connection count that the slice accepts, that
+digit takes each of its 2^k values equally often while the other bits are
+held, and exactly one of those values makes the XOR zero. Each connection is
+therefore sampled on exactly one sequence in 2^k over that cycle, whatever N
+is. Over shorter spans the share varies with N. One pass of the counter
+(2^23 grants, 10.5 ms at line rate), for every N from 1 to 512, gives these
+figures (``scripts/sample_spacing.py``, run 23 of the run table):
+
+======  ===================================  =====================================
+Stride  Longest run without a sample         Lowest share of a connection, x 2^k
+======  ===================================  =====================================
+2       513 packets (N = 511)                0.80 (N = 384)
+4       519 packets (N = 511)                0.59 (N = 480)
+8       2,086 packets (N = 511)              0.37 (N = 288)
+======  ===================================  =====================================
+
+Release 1.0's rule leaves a connection without samples for every even N at
+each of these strides. The new rule adds no state: the send and the
+acknowledgment compute it from their own sequence in stage D, and the slot,
+the ring and the stride-change rule are those of release 1.0.
 
 Connection state
 ~~~~~~~~~~~~~~~~
