@@ -162,9 +162,23 @@ check-eco2-selftest:
 	$(call expect_failure,moved_cells,^FAIL .* standard cells touched,python3 scripts/eco_compare.py --level $(SLICE) \
 	  --frozen $(SLICE_ECO_START_DEF) --eco $(ECO2_SELFTEST)/moved_cells.def --banned $(BANNED_CELLS) \
 	  --touched-limit $(ECO2_TOUCHED_LIMIT)); \
+	$(call expect_failure,spacing_release_1_0,^FAIL,python3 scripts/sample_spacing.py --max-connections 8 \
+	  --judge "release 1.0"); \
 	$(call verdict,self-test of the release 1.1 checks)
 
 # The kit update's netlist, without the patch, against the new synthesis
 .PHONY: equiv-eco2-unpatched
 equiv-eco2-unpatched:
 	$(call netlist_equivalence,$(SLICE),$(SLICE_ECO2_NETLIST),$(SLICE_ECO_VIEWS)/$(SLICE).v,$(SLICE_ECO2_BUILD)/equivalence_synth/in/reference.v.boxes,$(ECO2_SELFTEST)/unpatched)
+
+# Draw the release 1.1 slice for the README, the ECO's cells marked
+.PHONY: picture-slice-eco2
+picture-slice-eco2: final-slice-eco2
+	$(call stage,$(SLICE_ECO2_BUILD)/layout.png,$(SLICE_ECO2_BUILD)/final.def $(SLICE_CONFIG) eco/picture.tcl,$(SLICE_ECO2_ENV) DEF=$(SLICE_ECO2_BUILD)/final.def PICTURE=$(SLICE_ECO2_BUILD)/layout.png MARKED_CELLS='eco_stride*' QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit eco/picture.tcl,$(SLICE_ECO2_BUILD)/logs/picture.log)
+	cp $(SLICE_ECO2_BUILD)/layout.png runs/$(SLICE)_eco2_layout.png
+
+# Share and spacing of samples for every count of connections granted in turn, under
+# both releases' rules; the specification quotes runs/sample_spacing.txt
+.PHONY: sample-spacing
+sample-spacing:
+	python3 scripts/sample_spacing.py --out runs/sample_spacing.txt

@@ -5,7 +5,7 @@ connection's sequences c, c + N, c + 2N, ... over one period of the 23-bit seque
 and reports the share of them that the sampling rule samples and the longest run of them
 without a sample. Release 1.0's rule and release 1.1's are both measured.
 
-    sample_spacing.py [--max-connections 512] [--out REPORT]
+    sample_spacing.py [--max-connections 512] [--judge "release 1.1"] [--out REPORT]
 """
 
 import argparse
@@ -48,6 +48,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--max-connections", type=int, default=512)
     parser.add_argument("--out")
+    parser.add_argument("--judge", choices=["release 1.0", "release 1.1"], default="release 1.1",
+                        help="the rule that must leave no connection without samples")
     arguments = parser.parse_args()
 
     sequences = np.arange(1 << SEQUENCE_BITS, dtype=np.int64)
@@ -75,12 +77,13 @@ def main():
                          f"lowest share x {1 << k} = {worst_share[0] * (1 << k):.4f} (N = {worst_share[1]})")
             print(line, flush=True)
             lines.append(line)
-            if name == "release 1.1" and starved:
+            if name == arguments.judge and starved:
                 failed = True
     lines.append("FAIL" if failed else "PASS")
     print(lines[-1])
     if arguments.out:
         with open(arguments.out, "w") as stream:
+            stream.write("# Written by scripts/sample_spacing.py --max-connections %d\n" % arguments.max_connections)
             stream.write("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
 
