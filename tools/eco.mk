@@ -1,8 +1,11 @@
 # Tool commands of the functional ECO
 
-# Synthesis of changed RTL with the late kit update's banned masters barred
+# Synthesis of changed RTL with the late kit update's banned masters barred, following the
+# choices of the frozen synthesis, which the second command records
 SYNTH_ECO = gatesyn tools/synth_eco.tcl
 SYNTH_ECO_FILES = tools/synth_eco.tcl tools/eco.mk
+SYNTH_CHOICES = gatesyn tools/synth_choices.tcl
+SYNTH_CHOICES_FILES = tools/synth_choices.tcl tools/synth.tcl tools/eco.mk
 
 # Prove an ECO netlist equal to the netlist it was patched from, register by register
 # The SRAMs are compared at their pins, by the boxes that the RTL proof wrote. The routed

@@ -8,14 +8,16 @@ set_thread_count $env(THREADS)
 # Read the slow corner in three flavours, the SRAM last
 read_liberty {*}$env(LIBERTY)
 
-# Bar the frozen synthesis's cells and the late kit update's banned masters
-# The changed logic goes into the kit update's layout, so it may use no banned master.
+# Bar the frozen synthesis's cells, and the late kit update's banned masters where they are given
+# Logic that goes into the kit update's layout may use no banned master.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFH* SDFL*}
-set stream [open $env(BANNED_CELLS)]
-foreach line [split [read $stream] \n] {
-  if {[llength $line] == 2} { lappend dont_use [lindex $line 0] }
+if {[info exists env(BANNED_CELLS)]} {
+  set stream [open $env(BANNED_CELLS)]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} { lappend dont_use [lindex $line 0] }
+  }
+  close $stream
 }
-close $stream
 set_dont_use $dont_use
 
 # Keep every register of the RTL under its own name and polarity
@@ -30,8 +32,14 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Keep the instantiated clock gates, enabled or not
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# Synthesize
-synthesize -stages $out/stages
+# Synthesize, each operator built as the frozen synthesis built it where its choices are given
+# The ECO's layout keeps the frozen logic, so a netlist built alike can be proved equal to it
+# point by point.
+if {[info exists env(LIKE_CHOICES)]} {
+  synthesize -like $env(LIKE_CHOICES) -stages $out/stages
+} else {
+  synthesize -stages $out/stages
+}
 
 # Write the netlist and reports
 write_netlist $out/$top.v
