@@ -15,12 +15,36 @@ ECO2_FILES = eco/functional.tcl eco/layout_procs.tcl $(BANNED_CELLS) $(ECO_RULES
 .PHONY: synth-slice-eco2 patch-slice-eco2 final-slice-eco2 views-slice-eco2 equiv-slice-eco2 \
   final-top-eco2 views-top-eco2 handoff-eco2
 
-# Synthesize the whole slice from the new RTL, banned masters barred
+# Run the frozen synthesis again for its choices, which must give the frozen netlist
+SLICE_CHOICES = $(SLICE_ECO2_BUILD)/synth_1_0/choices.txt
+SLICE_CHOICES_ENV = $(subst SYNTH_DIR=$(SLICE_BUILD)/synth,SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth_1_0,$(SLICE_SYNTH_ENV))
+.PHONY: choices-slice
+choices-slice: synth-slice
+	$(call stage,$(SLICE_CHOICES),$(SLICE_RTL) $(SLICE_FUNC_SDC) $(SYNTH_CHOICES_FILES) $(SLOW_LIBS),$(SLICE_CHOICES_ENV) $(SYNTH_CHOICES),$(SLICE_ECO2_BUILD)/logs/synth_1_0.log)
+	@cmp -s $(SLICE_ECO2_BUILD)/synth_1_0/$(SLICE).v $(SLICE_NETLIST) || \
+	  { echo "FAIL the frozen synthesis, run again, differs from $(SLICE_NETLIST)"; exit 1; }
+
+# Synthesize the whole slice from the new RTL, banned masters barred, for the patch
 SLICE_ECO2_SYNTH_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth SYNTH_SDC=$(SLICE_FUNC_SDC) \
   DESIGN_RTL="$(RTL)" CONNECTIONS=$(CONNECTIONS) BANNED_CELLS=$(BANNED_CELLS)
 synth-slice-eco2: eco-kit
 	$(call stage,$(SLICE_ECO2_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO2_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth/results.rpt
+
+# Synthesize it again as the frozen synthesis did, with its cells and each operator built
+# as it built it. This netlist is sign-off's synthesized netlist, as the frozen one was for
+# the late kit update: its multipliers and encoders have the structure of the layout's,
+# which sign-off's equivalence check needs to decide them. Against the first synthesis,
+# and against one built alike but with the banned masters barred, it left 65 registers of
+# the window arithmetic undecided.
+SLICE_ECO2_LIKE_NETLIST = $(SLICE_ECO2_BUILD)/synth_like/$(SLICE).v
+SLICE_ECO2_LIKE_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth_like SYNTH_SDC=$(SLICE_FUNC_SDC) \
+  DESIGN_RTL="$(RTL)" CONNECTIONS=$(CONNECTIONS) LIKE_CHOICES=$(SLICE_CHOICES)
+.PHONY: synth-slice-eco2-like
+synth-slice-eco2-like: choices-slice
+	$(call stage,$(SLICE_ECO2_LIKE_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO2_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth_like.log)
+	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth_like/results.rpt
+	@grep -h "FLOW-063" $(SLICE_ECO2_BUILD)/logs/synth_like.log
 
 # Find the changed endpoints and copy their new logic, cut where the layout has it already
 SLICE_ECO2_PATCH = $(SLICE_ECO2_BUILD)/patch.tcl
@@ -30,7 +54,7 @@ patch-slice-eco2: synth-slice-eco2 final-slice-eco
 	@tail -1 $(SLICE_ECO2_BUILD)/reports/patch.rpt | grep -qx PASS || { echo "FAIL: the patch differs from the new netlist"; exit 1; }
 
 # Insert the patch into the late kit update's routed slice, then write its final database
-final-slice-eco2: patch-slice-eco2
+final-slice-eco2: patch-slice-eco2 synth-slice-eco2-like
 	$(call stage,$(SLICE_ECO2_BUILD)/eco.def,$(SLICE_ECO_BUILD)/final.odb $(SLICE_ECO2_PATCH) $(SLICE_CONFIG) $(SLICE_FUNC_SDC) $(ECO2_FILES),mkdir -p $(SLICE_ECO2_BUILD)/reports && cp $(SLICE_ECO_BUILD)/final.odb $(SLICE_ECO2_BUILD)/start.odb && $(SLICE_ECO2_ENV) $(call eco_env,$(SLICE_ECO2_BUILD)) ECO_DB=$(SLICE_ECO2_BUILD)/start.odb PATCH=$(SLICE_ECO2_PATCH) $(PNR) eco/functional.tcl,$(SLICE_ECO2_BUILD)/logs/eco.log)
 	@cat $(SLICE_ECO2_BUILD)/reports/eco_summary.rpt
 	@tail -1 $(SLICE_ECO2_BUILD)/reports/eco_summary.rpt | grep -qx PASS || { echo "FAIL: the ECO of $(SLICE_ECO2_BUILD) misses a target"; exit 1; }
@@ -141,10 +165,11 @@ check-eco2:
 	$(SUBMAKE) check-eco2-scan || failed=1; \
 	$(call verdict,own checks of the release 1.1 layouts)
 
-# Prove the ECO's synthesis equal to the new RTL
+# Prove both syntheses of the new RTL equal to it
 .PHONY: equiv-synth-slice-eco2
-equiv-synth-slice-eco2: synth-slice-eco2
+equiv-synth-slice-eco2: synth-slice-eco2 synth-slice-eco2-like
 	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth)
+	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_LIKE_NETLIST),$(SLICE_ECO2_BUILD)/synth_like/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth_like)
 
 # Self-test: the ECO's own checks must each fail on a bad input
 ECO2_SELFTEST = $(CHECKS)/selftest_eco2

@@ -148,95 +148,131 @@ foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to no placed cell" }
 }
 
-# Legalize the new cells, every other cell locked
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+# Hold every cell but the new ones in place
+proc lock_others {} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
-detailed_placement
-check_placement -verbose
 
-# Repair only the new logic and the nets it reaches
+proc unlock_others {} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+
+# Route again the nets in reroute, then fill and route in detail
+# Fill goes without banned or drive-1 SLVT masters. Returns the router's marker count.
+proc route_changed {label} {
+  dict for {name net} $::reroute {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO, $label: [dict size $::reroute] nets routed again"
+  global_connect
+  global_route -end_incremental
+  set kit_fill_cells {}
+  foreach cell $::fill_cells {
+    if {![dict exists $::banned $cell] && ![string match *x1_ASAP7_75t_SL $cell]} { lappend kit_fill_cells $cell }
+  }
+  filler_placement $kit_fill_cells
+  global_connect
+  check_placement -verbose
+  set drc_report $::reports/eco_drc_$label.rpt
+  lassign [split $::signal_layers -] bottom top
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  if {![file exists $drc_report]} { error "the router wrote no report $drc_report" }
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  puts "Router markers left after the $label: $markers"
+  global_connect
+  check_placement -verbose
+  return $markers
+}
+
+# Time the design on a fresh extraction with the update's rules
+proc extract_and_time {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  return [timing_figures]
+}
+
+proc misses {figures} {
+  return [expr {[dict get $figures setup_ss] < 0 || [dict get $figures hold_ff] < 0
+                || [dict get $figures slew_misses] || [dict get $figures cap_misses]}]
+}
+
+# Legalize the new cells, every other cell locked, and route their nets
+lock_others
+detailed_placement
+unlock_others
+check_placement -verbose
+set markers [route_changed insertion]
+set timing_inserted [extract_and_time $eco/inserted.spef]
+puts "After the insertion, functional mode: $timing_inserted"
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/inserted_setup.rpt
+
+# Repair only the new logic and the nets it reaches, on the routed extraction
 # Every cell of the kit update's layout and every net that the patch leaves alone is
 # held, so that repair can only size the new cells and buffer their nets.
 set patch_names [dict create]
 foreach inst $added { dict set patch_names [$inst getName] 1 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $patch_names [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  lappend held_cells $inst
-}
-estimate_parasitics -placement
-set held_inputs {scan_en 0}
-dict for {port value} $held_inputs { unset_case_analysis [get_ports $port] }
-repair_design
-dict for {port value} $held_inputs { set_case_analysis $value [get_ports $port] }
-set eco_setup_margin 40
-set eco_hold_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
-foreach net $held_nets { $net setDoNotTouch 0 }
-foreach inst $held_cells { $inst setDoNotTouch 0 }
+set repaired 0
+if {[misses $timing_inserted]} {
+  set repaired 1
+  remove_fillers
+  global_route -start_incremental
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $patch_names [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+  set held_inputs {scan_en 0}
+  dict for {port value} $held_inputs { unset_case_analysis [get_ports $port] }
+  repair_design
+  dict for {port value} $held_inputs { set_case_analysis $value [get_ports $port] }
+  set eco_setup_margin 10
+  set eco_hold_margin 5
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  foreach inst $held_cells { $inst setDoNotTouch 0 }
 
-# Legalize what repair added, and reroute the nets of every new or moved cell
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
+  # Legalize what repair added, and route every net of a new cell again
+  set reroute [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
+      }
     }
   }
+  lock_others
+  detailed_placement
+  unlock_others
+  check_placement -verbose
+  incr markers [route_changed repair]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [dict size $reroute] nets routed again"
-global_connect
-global_route -end_incremental
-
-# Fill the rows again without banned or drive-1 SLVT fill, and route in detail
-set kit_fill_cells {}
-foreach cell $fill_cells {
-  if {![dict exists $banned $cell] && ![string match *x1_ASAP7_75t_SL $cell]} { lappend kit_fill_cells $cell }
-}
-filler_placement $kit_fill_cells
-global_connect
-check_placement -verbose
-set drc_report $reports/eco_drc.rpt
-lassign [split $signal_layers -] bottom top
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-if {![file exists $drc_report]} { error "the router wrote no report $drc_report" }
-set stream [open $drc_report]
-set markers [regexp -all {violation type:} [read $stream]]
-close $stream
-puts "Router markers left: $markers"
-global_connect
-check_placement -verbose
 write_db $eco/eco.odb
 write_def $eco/eco.def
 write_verilog -remove_cells $view_remove_cells $eco/eco.v
 
 # Time the result on a fresh extraction with the update's rules
-extract_parasitics -ext_model_file $rules
-write_spef $eco/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco/eco.spef
-}
+set timing_after [extract_and_time $eco/eco.spef]
 set census_after [census]
-set timing_after [timing_figures]
 puts "After the ECO: $census_after"
 puts "After the ECO, functional mode: $timing_after"
 report_check_types -max_slew -max_capacitance -violators > $reports/after_electrical.rpt
@@ -302,9 +338,9 @@ puts $summary "logic cells before [dict get $census_before cells] after [dict ge
 puts $summary "cells added $added_logic (patch [llength $added], repair $repair_added), removed $removed_logic"
 puts $summary "other cells $others, touched $touched_count: $touched"
 puts $summary "change share ${change_share}% of the logic cells"
-puts $summary "nets routed again [dict size $reroute], router markers $markers"
+puts $summary "repair round after routing [expr {$repaired ? "run" : "not needed"}], router markers $markers"
 dict for {key value} $timing_before {
-  puts $summary "func $key before $value after [dict get $timing_after $key]"
+  puts $summary "func $key before $value inserted [dict get $timing_inserted $key] after [dict get $timing_after $key]"
 }
 foreach class $classes {
   puts $summary "banned $class after [dict get $census_after $class]"

@@ -585,6 +585,22 @@ def main():
             old_source_nets[key] = net
     copied = {}
 
+    # Take a net from in front of the buffers that repair put on it, so that the new
+    # logic does not wait for them; repair buffers the new load again where it needs to.
+    def unbuffered(net):
+        while True:
+            driver = old.driver.get(net)
+            if driver is None or driver[0] == "port" or old.kind(driver[0]) == "source":
+                return net
+            master, pins = old.netlist.instances[driver[0]]
+            cell = cells[master]
+            inputs = [p for p, data in cell["pins"].items() if data["direction"] == "input"]
+            if len(inputs) != 1 or cell["pins"][driver[1]]["function"].strip("() ") != inputs[0]:
+                return net
+            if inputs[0] not in pins:
+                return net
+            net = pins[inputs[0]]
+
     def map_net(net):
         if net in net_map:
             return net_map[net]
@@ -602,6 +618,7 @@ def main():
         tried += [candidate for candidate in same if candidate not in old_cone][:arguments.candidates]
         for candidate in tried:
             if prover.equal(net, candidate):
+                candidate = unbuffered(candidate)
                 net_map[net] = candidate
                 return candidate
 

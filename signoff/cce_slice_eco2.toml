@@ -62,9 +62,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# The synthesized netlist is the new RTL's, from which the ECO's logic was copied
+# The synthesized netlist is the new RTL's, built with the frozen synthesis's settings and
+# its operators built as that synthesis built them, so that the layout's logic pairs with it.
+# The ECO's patch comes from another synthesis of the same RTL, with the late kit update's
+# banned masters barred; both are proved equal to the RTL.
 [files]
-synth = "build/cce_slice_eco2/synth/cce_slice.v"
+synth = "build/cce_slice_eco2/synth_like/cce_slice.v"
 def = "build/cce_slice_eco2/final.def"
 gds = "build/cce_slice_eco2/final.gds"
 
