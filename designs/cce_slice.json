@@ -63,7 +63,8 @@
       "+test=cases",
       "+test=connections",
       "+test=profiles",
-      "+test=reconnect"
+      "+test=reconnect",
+      "+test=stride"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -4,8 +4,8 @@ Sandfly-CCE verification
 The testbench ``cce_tb`` places ``cce_top`` once as ``dut`` and checks it at
 its ports against a reference model written from the specification. The bench
 drives ``clk`` at ``+period_ns`` (1.25 ns by default), ``apb_clk`` at 10 ns
-(2.9 ns in the runs ``connections``, ``profiles`` and ``reconnect``, see
-Runs), both resets, an APB master, and a stand-in transmit scheduler on each
+(2.9 ns in the runs ``connections``, ``profiles``, ``reconnect`` and
+``stride``, see Runs), both resets, an APB master, and a stand-in transmit scheduler on each
 of the eight event and grant ports. ``scan_en`` and ``scan_in`` are held at
 0. Every run prints its progress, a ``CHECK FAIL`` line for each failed
 check, and ends with exactly one ``BENCH PASS`` or ``BENCH FAIL`` line.
@@ -68,6 +68,8 @@ the two-entry output queue and the sequence counter. The bench compares
 a grant that is early, late, to the wrong connection or with the wrong
 sequence fails at once (check ``grant_stream``). The acknowledgment sample
 rule uses the model's own sequence counter at the acknowledgment's stage D.
+The model picks the sampled sequence of each stride group by the XOR of its
+k-bit digits, on sends and acknowledgments alike, as release 1.1 does.
 
 From the cycle after a command reaches a slice until it leaves stage W,
 ``ev_ready`` must stay low. A rise followed by a second fall during one
@@ -118,9 +120,9 @@ bench check on the project's machine, one core a run, about 20 s for all
 eleven runs. The row of ``reconnect`` is from the bench check of commit
 0eebf91.
 
-The runs ``connections``, ``profiles`` and ``reconnect`` clock APB at 2.9 ns
-instead of 10 ns, because their 2,800, 860 and 770 commands would otherwise
-take about 360 us of simulated time. The crossing is a four-phase handshake
+The runs ``connections``, ``profiles``, ``reconnect`` and ``stride`` clock
+APB at 2.9 ns instead of 10 ns, because their 2,800, 860, 770 and 510
+commands would otherwise take about 420 us of simulated time. The crossing is a four-phase handshake
 with synchronizers on both sides, so the ratio of the clocks changes only the
 latency of an access. Every other run keeps 10 ns.
 
@@ -173,12 +175,113 @@ Run              What it does                                                   
                  again with a window of two packets. No grant may follow
                  until a new backlog event, which must then bring exactly
                  two grants a connection
+``stride``       strides 2, 4 and 8, each with groups of 2\ :sup:`k` x M        36 us     2.4 s
+                 connections (M = 1, 2, 3) and of 13, backlogged and granted
+                 in turn, once with free windows and once with windows that
+                 hold grants back. Every window is then read back to count
+                 its connection's samples (see Sample shares)
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
 events per cycle over the sustained window), ``FIGURE cycles`` (the window's
 length) and ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, which
 bound the window for the power estimate.
+
+Sample shares
+~~~~~~~~~~~~~
+
+The run ``stride`` covers finding D1 of the design review (section Release
+1.1). A port with a stride of 2\ :sup:`k` samples one sequence in each group
+of 2\ :sup:`k`, and the sampled place must move from group to group, so that
+connections granted in turn all get round-trip samples (Sandfly-CCE
+specification, section Ring entry).
+
+Each group of connections runs on one port. The bench sets the port's stride
+with the port quiet, sets up N connections on profile 12 (target 100,000
+cycles, step 1, floor 1.0, ceiling 120.0), sets their backlog while
+``gr_ready`` is low, and then lets the port grant 32 x 2\ :sup:`k` packets a
+connection. Each grant is sent one or two cycles later and acknowledged with
+a count of 1 after a round trip drawn from a range. The port is then drained,
+every window of the group is queried, and the port's counters are compared.
+Every stride takes these sizes, each once free and once held, 24 groups on
+the eight ports, so that each port runs three groups on average:
+
+======  ===============
+Stride  N
+======  ===============
+2       2, 4, 6, 13
+4       4, 8, 12, 13
+8       8, 16, 24, 13
+======  ===============
+
+The two kinds of group differ in window, ``gr_ready`` and round trip:
+
+=====  ============  ===================  ========================  ================
+Group  Window        ``gr_ready``         Send to acknowledgment    Grants a cycle
+=====  ============  ===================  ========================  ================
+free   64 packets    every second cycle   20 to 40 cycles           0.50
+held   4 packets     high                 9N to 12N cycles          0.30 to 0.44
+=====  ============  ===================  ========================  ================
+
+In a free group every connection stays eligible, so the picker grants them in
+strict rotation. Half rate leaves room on the event port for one send and
+one acknowledgment a grant. In a held group a connection has at most five
+packets out and waits for an acknowledgment before its next grant, so the
+headroom holds grants back and the spread of the round trips breaks up the
+rotation. The check ``held_grants`` requires fewer than 0.48 grants a cycle
+in a held group.
+
+The bench counts samples from the windows. Every round trip is far below the
+target and every acknowledgment has a count of 1, so each sample adds one
+increase of the update rule and nothing else changes the window. A window of
+64 packets grows by 64/65,536 of a packet a sample, and one of 4 packets by
+1,024/65,536 at first and a little less as it grows. For each connection the bench finds the number of increases
+from the set-up window that comes nearest to the window read (beat 1 of a
+query), and takes its acknowledgments from those accepted at the event port.
+The query itself is compared with the model (``window_query``), and so are
+the counters after each group, among them the acknowledgments without a
+sample. In a held group the first sample of a connection raises its headroom
+from 4 to 5, so the grant stream also shows the cycle of that sample.
+
+The share of a connection is its samples over its acknowledgments, times
+2\ :sup:`k`, so that 1.0 is a fair share. The check ``sample_share`` fails a
+connection with no samples, and one whose share lies outside the bound of its
+group:
+
+====================================  ============  ============  ============  ===============
+Groups                                Bound         Seed 1        Seeds 2 to 5  Strict rotation
+====================================  ============  ============  ============  ===============
+free, N = 2\ :sup:`k` x 2\ :sup:`j`   0.85 to 1.15  0.97 to 1.04  0.97 to 1.04  0.97 to 1.03
+free, N = 2\ :sup:`k` x 3             0.30 to 2.10  0.47 to 1.59  0.47 to 1.59  0.44 to 1.75
+free, N = 13                          0.30 to 2.10  0.72 to 1.75  0.72 to 1.75  0.50 to 1.75
+held                                  0.30 to 2.10  0.58 to 1.41  0.56 to 1.41
+====================================  ============  ============  ============  ===============
+
+The last column is the range of shares over 32 x 2\ :sup:`k` packets a
+connection for a strict rotation of the same sizes, from 32,768 start
+sequences. Where N is 2\ :sup:`k` x 2\ :sup:`j`, each connection keeps its
+low digit and the higher digits run through every value evenly, so the share
+settles within 3 % of 1.0. For N = 2\ :sup:`k` x 3 and N = 13 it settles
+slowly. Sizes of 2\ :sup:`j` +- 1 settle slower still (0.16 to 3.22 for
+N = 7 at stride 8, and down to 0 for N = 9) and are not used. A free group runs the
+same rotation with every seed, so its shares do not move. The held groups
+depend on the drawn round trips and were run with seeds 1 to 5. The bounds
+leave a margin of about 0.1 beyond every share seen and beyond the strict
+rotation.
+
+On release 1.0's slice, which samples sequences whose low k bits are zero,
+the first group (stride 2, two connections) already fails::
+
+    CHECK FAIL window_query: port 1 connection 30 beat 1: expected 004007c0, seen 00400fc0 (at 3847000)
+    CHECK FAIL sample_share: port 1 stride 2: connection 30 took 63 samples in 63 acknowledgments, share x 2 = 2.00 outside 0.85 to 1.15 (at 3847000)
+    CHECK FAIL window_query: port 1 connection 31 beat 1: expected 00400800, seen 00400000 (at 3922000)
+    CHECK FAIL sample_share: port 1 stride 2: connection 31 got no samples in 63 acknowledgments (at 3922000)
+
+Every port starts with a free group. Under held grants a sampling fault moves
+the grant stream at the first sample and fills the log with ``grant_stream``
+failures, which then follow. The groups of 13 connections pass the share
+check on release 1.0 too, because an odd N moves each connection's low digit,
+and fail only against the model.
 
 Checks
 ------
@@ -306,6 +409,9 @@ Check                           Judges                                          
                                 backlog still set and nothing pending before the
                                 second setups, queries of connections 0 and 255
                                 with backlog 0
+``sample_share``                every acknowledged connection has samples, at a   D1                  stride
+                                share within the bound of its group
+``held_grants``                 fewer than 0.48 grants a cycle in a held group    D1                  stride
 ==============================  ================================================  ==================  ===========
 
 Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by
@@ -322,6 +428,17 @@ the R4 run keeps no sampled packet across the load. An event that meets an
 injected error while another event on the same connection is still in the
 pipeline is left out, because the specification does not fix whether its
 error is counted.
+
+The run ``stride`` sets strides 2, 4 and 8 only. Stride 1 (k = 0), which
+samples every sequence, is the reset value that the other runs mostly use.
+The share check counts a
+connection's samples but cannot tell which sequences gave them, so a rule
+that samples another place of each group, still one a group, keeps the
+shares. Such a fault is caught only against the model, by the windows, by
+the count of acknowledgments without a sample and, under held grants, by the
+grant stream. A strict rotation over 2\ :sup:`j` +- 1 connections can leave a
+connection without a sample for hundreds of packets even on release 1.1
+(N = 9 at stride 8 over 256 packets), so such sizes are not used.
 
 A teardown and a second setup with the backlog set cost two commands a
 connection, so ``connections`` takes 32 connections a port through them,

@@ -179,6 +179,22 @@ package cce_model_pkg;
     return room;
   endfunction
 
+  // A sequence is sampled when its k-bit digits XOR to zero, the top digit zero-extended. Each group of 2^k
+  // sequences then holds exactly one sampled sequence, at a place that moves with the group's higher digits.
+  function automatic bit sequence_sampled(bit [22:0] sequence_number, int stride);
+    bit [2:0] digits;
+    bit [2:0] mask;
+    if (stride == 0) begin
+      return 1'b1;
+    end
+    mask = 3'((1 << stride) - 1);
+    digits = '0;
+    for (int low = 0; low < 23; low += stride) begin
+      digits ^= 3'(sequence_number >> low) & mask;
+    end
+    return digits == 0;
+  endfunction
+
   function automatic bit profile_valid(profile_t profile);
     return profile.floor >= 28'h001_0000 && profile.floor <= profile.ceiling && profile.ceiling <= 28'hFFF_0000;
   endfunction
@@ -759,7 +775,7 @@ package cce_model_pkg;
           apply_send(c, ev);
           count[STAT_SENDS]++;
           update.decrement = 1;
-          if ((ev.sequence_number & ((23'd1 << stride) - 1)) == 0) begin
+          if (sequence_sampled(ev.sequence_number, stride)) begin
             slot = int'((ev.sequence_number >> stride) & 23'd511);
             ring_connection[slot] = ev.connection;
             ring_cycle[slot] = d;
@@ -769,7 +785,7 @@ package cce_model_pkg;
         KIND_ACK: begin
           count[STAT_ACKS]++;
           slot = int'((ev.sequence_number >> stride) & 23'd511);
-          sample = (ev.sequence_number & ((23'd1 << stride) - 1)) == 0 && ring_connection[slot] == ev.connection &&
+          sample = sequence_sampled(ev.sequence_number, stride) && ring_connection[slot] == ev.connection &&
                    ((next_sequence - 23'd1 - ev.sequence_number) & 23'h7F_FFFF) < (23'd512 << stride);
           if (sample) begin
             if (ring_epoch[slot] == epoch) begin
