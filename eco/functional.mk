@@ -134,6 +134,11 @@ check-eco2-compare:
 	  --banned $(BANNED_CELLS) --touched-limit $(ECO2_TOUCHED_LIMIT) 2>&1 | tee $(ECO2_CHECKS)/compare_$(SLICE).log || failed=1; \
 	python3 scripts/eco_compare.py --level $(TOP) --frozen $(TOP_ECO_START_DEF) --eco $(TOP_ECO2_CHECK_DEF) \
 	  --banned $(BANNED_CELLS) --touched-limit $(ECO2_TOUCHED_LIMIT) 2>&1 | tee $(ECO2_CHECKS)/compare_$(TOP).log || failed=1; \
+	if cmp -s $(TOP_ECO_START_DEF) $(TOP_ECO2_BUILD)/final.def; then \
+	  echo "the top's layout equals the late kit update's"; \
+	else \
+	  echo "FAIL the top's layout differs from the late kit update's"; failed=1; \
+	fi; \
 	$(call verdict,release 1.1 against the late kit update's layouts)
 
 # Flat timing with the update's rules for the crossing load as well
@@ -187,6 +192,8 @@ check-eco2-selftest:
 	$(call expect_failure,moved_cells,^FAIL .* standard cells touched,python3 scripts/eco_compare.py --level $(SLICE) \
 	  --frozen $(SLICE_ECO_START_DEF) --eco $(ECO2_SELFTEST)/moved_cells.def --banned $(BANNED_CELLS) \
 	  --touched-limit $(ECO2_TOUCHED_LIMIT)); \
+	$(call expect_failure,top_layout_changed,^FAIL the top's layout differs,$(SUBMAKE) check-eco2-compare \
+	  ECO2_CHECKS=$(ECO2_SELFTEST)/compare TOP_ECO_START_DEF=$(TOP_BUILD)/final.def); \
 	$(call expect_failure,spacing_release_1_0,^FAIL,python3 scripts/sample_spacing.py --max-connections 8 \
 	  --judge "release 1.0"); \
 	$(call verdict,self-test of the release 1.1 checks)
