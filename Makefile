@@ -252,11 +252,15 @@ power-sources: pdn-top
 # Continuous integration, a target a step; .ci/run runs them side by side where they
 # don't depend on one another, and counts them
 CI_OUT = build/ci
-CI_STEPS = ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early ci-top-early \
-  ci-slice-eco2-synthesis
+CI_STEPS = ci-kit-update ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early \
+  ci-top-early ci-slice-eco2-synthesis
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
+
+# The late kit update's banned list and scaled rules, which release 1.1's configurations
+# name in their corners; the other steps start once this is done
+ci-kit-update: eco-kit
 
 # Bench, coverage and mutants on the RTL of release 1.1
 # The two levels' bench and mutant runs go side by side, and share the cores.
