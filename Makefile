@@ -67,13 +67,19 @@ RELEASE_1_0_CHANGED = rtl/cce_slice.sv tb/cce_model_pkg.sv tb/cce_tb.sv
 RELEASE_1_0_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_1_0_CHANGED)),$(RELEASE_1_0)/$(file),$(file)))
 
 .PHONY: release-1.0-sources
+# The copy is written in a folder of its own and renamed, since CI's steps ask for it side by side.
 release-1.0-sources:
-	@rm -rf $(RELEASE_1_0) && mkdir -p $(RELEASE_1_0)
-	@cp --parents $(RELEASE_1_0_CHANGED) $(RELEASE_1_0)/
-	@patch -s -p1 -d $(RELEASE_1_0) < eco/release_1_0.patch
-	@cd $(RELEASE_1_0) && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 || \
-	  { echo "FAIL release 1.0's sources in $(RELEASE_1_0) differ from the released ones"; exit 1; }
-	@echo "Wrote release 1.0's $(RELEASE_1_0_CHANGED) into $(RELEASE_1_0)"
+	@if (cd $(RELEASE_1_0) 2> /dev/null && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 2> /dev/null); then \
+	  echo "Release 1.0's sources in $(RELEASE_1_0) are up to date"; \
+	else \
+	  mkdir -p $(dir $(RELEASE_1_0)) && copy=$$(mktemp -d $(RELEASE_1_0).XXXXXX) && \
+	  cp --parents $(RELEASE_1_0_CHANGED) $$copy/ && \
+	  patch -s -p1 -d $$copy < eco/release_1_0.patch && \
+	  (cd $$copy && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256) || \
+	    { rm -rf $$copy; echo "FAIL release 1.0's sources differ from the released ones"; exit 1; }; \
+	  rm -rf $(RELEASE_1_0); mv -T $$copy $(RELEASE_1_0) 2> /dev/null || rm -rf $$copy; \
+	  echo "Wrote release 1.0's $(RELEASE_1_0_CHANGED) into $(RELEASE_1_0)"; \
+	fi
 
 # Slice
 SLICE := cce_slice
