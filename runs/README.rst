@@ -32,6 +32,13 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 20   slice  ECO, release, PASS         db6aa1b   +33.6   0    +13.1   0          0      7,529       12
 21   top    ECO, release, PASS         db6aa1b   +60.7   0    +18.0   0          0      4,150       12
 22   both   release, own checks, ECO   db6aa1b   +51.9   0    +13.0   n/a        n/a    n/a         12
+23   both   sample spacing, N to 512   db1695f   n/a     n/a  n/a     n/a        n/a    n/a         13
+24   both   stride run, 1.0 RTL, FAIL  068ce5c   n/a     n/a  n/a     n/a        n/a    n/a         13
+25   slice  fix ECO, effort high, miss none      -6.6    n/a  +13.4   n/a        0      n/a         14
+26   slice  fix ECO, short period      none      +2.6    n/a  +13.4   n/a        0      n/a         14
+27   slice  fix ECO, routed            fa95b4a   +8.7    0    +13.3   n/a        0      7,536       14
+28   slice  fix ECO, sign-off PASS     0424db3   +35.0   0    +12.9   0          0      7,536       14
+29   top    fix ECO, sign-off record   0424db3   +60.9   0    +18.0   0          0      4,150       14
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -40,6 +47,14 @@ routing. Runs 15 and 16 give the flow's figures on extraction with the
 update's scaled rules. Runs 18 to 22 are one ``make signoff`` with the
 release bars from a clean checkout; run 22 gives the flat check's figures of
 the ECO layouts, and run 17 those of the frozen ones.
+
+Runs 23 to 29 are release 1.1, the sample stride fix. Run 24 is the bench
+run ``test=stride`` on release 1.0's slice, which fails. Runs 25 to 27 give
+the flow's figures of the functional ECO on the scaled extraction; 25 and 26
+were laid from other syntheses of the changed cone and not kept. Runs 28 and
+29 are the whole sign-off runs recorded in ``signoff.csv``; run 29 failed
+only its ``frozen`` check, whose start equalled the final layout, and the
+table was then changed (record 14).
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
