@@ -118,13 +118,15 @@ Runs
 Simulated times are from Verilator. Wall times are those of the sign-off
 bench check on the project's machine, one core a run, about 20 s for all
 eleven runs. The row of ``reconnect`` is from the bench check of commit
-0eebf91.
+0eebf91, and the row of ``stride`` from the bench check with release 1.1's
+slice, in which the twelve runs took 23.6 s together.
 
 The runs ``connections``, ``profiles``, ``reconnect`` and ``stride`` clock
 APB at 2.9 ns instead of 10 ns, because their 2,800, 860, 770 and 510
-commands would otherwise take about 420 us of simulated time. The crossing is a four-phase handshake
-with synchronizers on both sides, so the ratio of the clocks changes only the
-latency of an access. Every other run keeps 10 ns.
+commands would otherwise take about 400 us of simulated time. The crossing
+is a four-phase handshake with synchronizers on both sides, so the ratio of
+the clocks changes only the latency of an access. Every other run keeps
+10 ns.
 
 ===============  =============================================================  ========  ======
 Run              What it does                                                   Sim time  Wall
@@ -175,7 +177,7 @@ Run              What it does                                                   
                  again with a window of two packets. No grant may follow
                  until a new backlog event, which must then bring exactly
                  two grants a connection
-``stride``       strides 2, 4 and 8, each with groups of 2\ :sup:`k` x M        36 us     2.4 s
+``stride``       strides 2, 4 and 8, each with groups of 2\ :sup:`k` x M        36 us     2.0 s
                  connections (M = 1, 2, 3) and of 13, backlogged and granted
                  in turn, once with free windows and once with windows that
                  hold grants back. Every window is then read back to count
@@ -235,13 +237,14 @@ The bench counts samples from the windows. Every round trip is far below the
 target and every acknowledgment has a count of 1, so each sample adds one
 increase of the update rule and nothing else changes the window. A window of
 64 packets grows by 64/65,536 of a packet a sample, and one of 4 packets by
-1,024/65,536 at first and a little less as it grows. For each connection the bench finds the number of increases
-from the set-up window that comes nearest to the window read (beat 1 of a
-query), and takes its acknowledgments from those accepted at the event port.
-The query itself is compared with the model (``window_query``), and so are
-the counters after each group, among them the acknowledgments without a
-sample. In a held group the first sample of a connection raises its headroom
-from 4 to 5, so the grant stream also shows the cycle of that sample.
+1,024/65,536 at first and a little less as it grows. For each connection the
+bench finds the number of increases from the set-up window that comes nearest
+to the window read (beat 1 of a query), and takes its acknowledgments from
+those accepted at the event port. The query itself is compared with the model
+(``window_query``), and so are the counters after each group, among them the
+acknowledgments without a sample. In a held group the first sample of a
+connection raises its headroom from 4 to 5, so the grant stream also shows the
+cycle of that sample.
 
 The share of a connection is its samples over its acknowledgments, times
 2\ :sup:`k`, so that 1.0 is a fair share. The check ``sample_share`` fails a
@@ -259,15 +262,17 @@ held                                  0.30 to 2.10  0.58 to 1.41  0.56 to 1.41
 
 The last column is the range of shares over 32 x 2\ :sup:`k` packets a
 connection for a strict rotation of the same sizes, from 32,768 start
-sequences. Where N is 2\ :sup:`k` x 2\ :sup:`j`, each connection keeps its
-low digit and the higher digits run through every value evenly, so the share
+sequences. Where N is 2\ :sup:`k` x 2\ :sup:`j`, each connection keeps its low
+digit and the higher digits run through every value evenly, so the share
 settles within 3 % of 1.0. For N = 2\ :sup:`k` x 3 and N = 13 it settles
-slowly. Sizes of 2\ :sup:`j` +- 1 settle slower still (0.16 to 3.22 for
-N = 7 at stride 8, and down to 0 for N = 9) and are not used. A free group runs the
+slowly. Sizes of 2\ :sup:`j` +- 1 settle slower still (0.16 to 3.22 for N = 7
+at stride 8, and down to 0 for N = 9) and are not used. A free group runs the
 same rotation with every seed, so its shares do not move. The held groups
 depend on the drawn round trips and were run with seeds 1 to 5. The bounds
-leave a margin of about 0.1 beyond every share seen and beyond the strict
-rotation.
+leave a margin of at least 0.1 beyond every share seen and beyond the strict
+rotation. You find each group's lowest and highest share and its grant rate
+in the log, in a line that starts with ``stride: port``, and the ranges of
+the table in the last lines of the run.
 
 On release 1.0's slice, which samples sequences whose low k bits are zero,
 the first group (stride 2, two connections) already fails::
@@ -551,3 +556,27 @@ enable at the edge before. By induction over the cycles, ``read_entry``, the
 contents of both SRAMs and every register of the slice other than the mutated
 SRAM's read output are equal in both designs in every cycle, and no port can
 differ.
+
+Sampling rule
+~~~~~~~~~~~~~
+
+The sampling rule of release 1.1 was mutated by hand in a copy of
+``rtl/cce_slice.sv`` (stage D, the digit XOR and the stride select), and the
+run ``stride`` was repeated on each copy. Every one fails:
+
+=======================================  ==============================================  ==================
+Change                                   Effect                                          First failure
+=======================================  ==============================================  ==================
+release 1.0's rule (low k bits zero)     a connection keeps one low digit                ``sample_share``
+k = 2 digit of bits 3:2 inverted         another place of each group, shares kept        ``window_query``
+k = 3 digit of bits 8:6 tied to zero     another place in 7 of 8 groups                  ``grant_stream``
+k = 2 and k = 3 cases swapped            one in 8 sampled at stride 4, one in 4 at 8     ``grant_stream``
+k = 1 parity without bit 0               both or neither of each pair                    ``sample_share``
+k = 1 select inverted (odd parity)       the other sequence of each pair                 ``window_query``
+=======================================  ==============================================  ==================
+
+The ``sample_share`` failures name a connection with no samples in the first
+group (stride 2, two connections). The ``window_query`` failures are windows
+that differ from the model's although every share stays in its bound, and
+the ``grant_stream`` failures come from the first held group at stride 8.
+The sign-off mutation check was not repeated with twelve runs.
