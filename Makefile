@@ -303,9 +303,9 @@ print-ci-steps:
 # built with, but no longer signed off here: their RTL has the sample stride fault.
 # signoff-release-1.0 runs their sign-off. Each part runs even when one before it fails,
 # and the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars.
-# The layouts are built first. The sign-off runs and the checks that read them then go one
-# after another, and beside them the proofs, the four-state run and the self-tests, on
-# SIDE_THREADS cores.
+# The layouts, and every other file that both branches read, are built first. The sign-off
+# runs and the checks that read them then go one after another, and beside them the proofs,
+# the four-state run and the self-tests, on SIDE_THREADS cores.
 SIGNOFF_CHAIN = signoff-slice-eco2 signoff-top-eco2 check-eco2
 SIGNOFF_SIDE = equiv-slice-eco2 check-xprop check-selftest check-eco2-selftest
 RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
@@ -318,7 +318,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=0; \
-	$(MAKE) -k layouts-release-1.0 handoff-eco2 || failed=1; \
+	$(MAKE) -k layouts-release-1.0 handoff-eco2 $(CELL_MODELS) || failed=1; \
 	$(MAKE) -k -j 2 signoff-chain signoff-side || failed=1; \
 	if [ $$failed = 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: a part failed"; fi; \
 	exit $$failed
