@@ -39,6 +39,9 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 27   slice  fix ECO, routed            fa95b4a   +8.7    0    +13.3   n/a        0      7,536       14
 28   slice  fix ECO, sign-off PASS     0424db3   +35.0   0    +12.9   0          0      7,536       14
 29   top    fix ECO, sign-off record   0424db3   +60.9   0    +18.0   0          0      4,150       14
+30   slice  release 1.1, PASS          98d3563   +35.0   0    +12.9   0          0      7,536       15
+31   top    release 1.1, PASS          98d3563   +60.9   0    +18.0   0          0      4,150       15
+32   both   release 1.1, own checks    98d3563   +29.9   0    +12.9   n/a        n/a    n/a         15
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -54,7 +57,9 @@ the flow's figures of the functional ECO on the scaled extraction; 25 and 26
 were laid from other syntheses of the changed cone and not kept. Runs 28 and
 29 are the whole sign-off runs recorded in ``signoff.csv``; run 29 failed
 only its ``frozen`` check, whose start equalled the final layout, and the
-table was then changed (record 14).
+table was then changed (record 14). Runs 30 to 32 are release 1.1's
+``make signoff`` with the release bars from a clean checkout; run 32 gives
+the flat check's figures.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
