@@ -44,7 +44,6 @@ SLICE_ECO2_LIKE_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth_li
 synth-slice-eco2-like: choices-slice
 	$(call stage,$(SLICE_ECO2_LIKE_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO2_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth_like.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth_like/results.rpt
-	@grep -h "FLOW-063" $(SLICE_ECO2_BUILD)/logs/synth_like.log
 
 # Find the changed endpoints and copy their new logic, cut where the layout has it already
 SLICE_ECO2_PATCH = $(SLICE_ECO2_BUILD)/patch.tcl

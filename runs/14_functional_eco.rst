@@ -99,7 +99,7 @@ the patch came from it left 65 registers of the window arithmetic
 (``u_arithmetic.cut``) and 8 SRAM write-data bits undecided, because that
 synthesis built the multipliers and the SEC-DED encoder another way. A third
 synthesis of the new RTL with the frozen synthesis's settings and its recorded
-operator choices (``synthesize -like``) builds them as the layout has them,
+operator choices (``tools/README.rst``) builds them as the layout has them,
 and is sign-off's synthesized netlist: ``equiv`` passed 6 of 6 in 33 s. All
 three syntheses are proved equal to the RTL. Its ``rtl`` check is not a full
 proof, as at release 1.0: 228 of 28,342 compare points, SRAM write data,
@@ -128,19 +128,20 @@ Top hold at FF, sign-off               +18.0 ps (run 21)     +18.0 ps (run 29)
 What failed on the way
 ----------------------
 
-Two other syntheses of the changed cone were laid in the same way, to look
-for a shorter zero detect (runs 25 and 26). With ``-effort high`` the patch was 72 cells and the
-slice missed setup by 6.6 ps on the flow's extraction, through a patch full
-adder that drove its load in 136 ps. Synthesized against a period 100 ps
-shorter, the patch was 80 cells and left +2.6 ps. Neither was kept. A patch taken from the synthesis built like the frozen one
-was 71 cells but put a repair buffer and then a deep XOR chain on the range
-check, and missed setup by 2.7 and 49.6 ps. The first repair round ran on
-placement estimates before routing, with a 40 ps margin, and left +11.0 ps
-with 4 buffers; it now runs on the routed extraction. The
-first proof of the ECO netlist straight against the RTL, with the new
-synthesis's hints, had not ended after 21 minutes and was stopped; with the
-frozen synthesis's hints it ended with no answer (no relation found between
-the registers). Both are replaced by the two proofs above.
+Two other syntheses of the changed cone were laid in the same way, to look for
+a shorter zero detect (runs 25 and 26). At the synthesis's high effort the
+patch was 72 cells and the slice missed setup by 6.6 ps on the flow's
+extraction, through a patch full adder that drove its load in 136 ps.
+Synthesized against a period 100 ps shorter, the patch was 80 cells and left
++2.6 ps. Neither was kept. A patch taken from the synthesis built like the
+frozen one was 71 cells but put a repair buffer and then a deep XOR chain on
+the range check, and missed setup by 2.7 and 49.6 ps. The first repair round
+ran on placement estimates before routing, with a 40 ps margin, and left +11.0
+ps with 4 buffers; it now runs on the routed extraction. The first proof of
+the ECO netlist straight against the RTL, with the new synthesis's hints, had
+not ended after 21 minutes and was stopped; with the frozen synthesis's hints
+it ended with no answer (no relation found between the registers). Both are
+replaced by the two proofs above.
 
 Sign-off of the top refused the late kit update's layout as the start of
 its ``[frozen]`` table, because the top's final layout is that layout to the
