@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
 # Functional patch from a resynthesized netlist
-"""Finds the registers, macro pins and ports whose next-state logic differs between a
-routed netlist and a netlist synthesized from changed RTL, and writes the cells of the
-new netlist that those endpoints need, cut at every net whose function the routed
-netlist already has. Functions are compared by simulating both netlists on the same
-random values of their registers, macro outputs and inputs.
-
-    functional_patch.py --new NEW.v --old OLD.v --lib A.lib ... --out PATCH.tcl --report R.txt
-"""
 
 import argparse
 import os

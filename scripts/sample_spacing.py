@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
 # Round-trip samples of connections granted in turn
-"""For each sample stride 2^k and each count N of connections granted in turn, follows every
-connection's sequences c, c + N, c + 2N, ... over one period of the 23-bit sequence counter,
-and reports the share of them that the sampling rule samples and the longest run of them
-without a sample. Release 1.0's rule and release 1.1's are both measured.
-
-    sample_spacing.py [--max-connections 512] [--judge "release 1.1"] [--out REPORT]
-"""
 
 import argparse
 import sys
