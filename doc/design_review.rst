@@ -227,7 +227,7 @@ is fixed by release 1.1. The derivative's own findings are for its work.
        digits XOR to zero, the same on send and acknowledgment, with no new
        state (Sandfly-CCE specification, section Ring entry). Made as a
        functional ECO on the late kit update's layouts.
-     - ``test=stride``, which fails on release 1.0's RTL (run 23); the ECO's
+     - ``test=stride``, which fails on release 1.0's RTL (run 24); the ECO's
        equivalence proof and sign-off of ``cce_slice_eco2`` and
        ``cce_top_eco2``.
    * - D4
