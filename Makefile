@@ -19,6 +19,10 @@ include eco/eco.mk
 include tools/eco.mk
 include eco/functional.mk
 
+# The 512-connection derivative
+include tools/derivative.mk
+include flow/derivative.mk
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS
 

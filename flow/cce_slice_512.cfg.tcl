@@ -1,0 +1,36 @@
+# Slice layout settings of the 512-connection derivative
+
+# Start from the released slice's settings
+source flow/cce_slice.cfg.tcl
+set design cce_slice_512
+
+# Bar the late kit update's banned masters
+# The kit's folder for the derivative already holds the scaled wire estimates and rules.
+set stream [open $::env(BANNED_CELLS)]
+foreach line [split [read $stream] \n] {
+  if {[llength $line] == 2} { lappend dont_use [lindex $line 0] }
+}
+close $stream
+
+# Spare cells
+# A group stands at every point of a square grid over the logic between the SRAM columns,
+# its inputs tied low through the group's own tie cell. The mix covers the gates that
+# release 1.1's fix was built from, as inverting gates and their complements.
+set spare_pitch 20.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+  AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R
+  AO32x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+
+# Signal routing over the SRAMs
+set sram_obstruction_layer M5
+
+# Clock tree
+# SLVT buffers above drive 1 take the slice's tree from 281 to 230 ps at the slow corner,
+# which leaves the top's longer trunk room under the 600 ps insertion limit.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
