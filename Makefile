@@ -22,6 +22,7 @@ include eco/functional.mk
 # The 512-connection derivative
 include tools/derivative.mk
 include flow/derivative.mk
+include flow/derivative_checks.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS

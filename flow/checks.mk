@@ -7,7 +7,7 @@ SIGNOFF_RUNS = build/signoff
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-crossing check-flat-timing check-cells check-cells-slice check-cells-top check-ir-sum check-scan check-scan-slice \
-  check-scan-top check-xprop check-selftest
+  check-scan-top check-xprop check-selftest check-selftest-flat check-selftest-scan
 
 # A full sign-off run's layout, netlist and parasitics where one exists, else the flow's own
 # $(call signoff_or,LEVEL,FILE IN THE RUN,FILE OF THE FLOW)
@@ -50,7 +50,8 @@ check-crossing:
 	@mkdir -p $(CROSSING)
 	@echo "Measuring the load of the top's wires over the slices"
 	@python3 scripts/crossing_load.py measure --top-def $(TOP_CHECK_DEF) --slice-def $(SLICE_CHECK_DEF) \
-	  --tech-lef $(TECH_LEF) --rules $(RCX_RULES) --out $(CROSSING)/loads.csv --summary $(CROSSING)/summary.txt \
+	  --slice-master $(SLICE) --top-level $(TOP) --tech-lef $(TECH_LEF) --rules $(RCX_RULES) \
+	  --out $(CROSSING)/loads.csv --summary $(CROSSING)/summary.txt \
 	  2>&1 | tee $(CROSSING)/measure.log
 	@grep -qx PASS $(CROSSING)/measure.log
 
@@ -92,7 +93,7 @@ check-flat-timing:
 	  fi; \
 	  if [ $$mode = func ]; then sdc=$(FLAT_FUNC_SDC); else sdc=$(FLAT_SHIFT_SDC); fi; \
 	  MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=$$sdc SLICE_SPEF=$$slice_spef TOP_SPEF=$$top_spef CROSSING_LOADS=$$crossing_loads \
-	    SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) REPORT_DIR=$(FLAT) \
+	    TOP_LEVEL=$(TOP) SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) REPORT_DIR=$(FLAT) \
 	    THREADS=$(CHECK_THREADS) $(CHECK_TIME_LIMIT) $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT)/$${mode}_$$corner.log \
 	    | $(PNR_PROGRESS) || failed=1; \
 	done; \
@@ -144,7 +145,7 @@ SLICE_IR_REPORT = $(SIGNOFF_RUNS)/$(SLICE)/report.json
 TOP_IR_REPORT = $(SIGNOFF_RUNS)/$(TOP)/report.json
 
 check-ir-sum:
-	@SLICE_REPORT=$(SLICE_IR_REPORT) TOP_REPORT=$(TOP_IR_REPORT) tclsh scripts/ir_sum.tcl
+	@SLICE_LEVEL=$(SLICE) TOP_LEVEL=$(TOP) SLICE_REPORT=$(SLICE_IR_REPORT) TOP_REPORT=$(TOP_IR_REPORT) tclsh scripts/ir_sum.tcl
 
 # Scan shift through every chain, the slices left as black boxes at the top
 SCAN = $(CHECKS)/scan
@@ -187,11 +188,13 @@ check-scan:
 # Control outputs after reset, in four states from X
 XPROP = $(CHECKS)/xprop
 XPROP_RTL ?= $(RTL)
-XPROP_FILES = $(XPROP_RTL) tb/models/fakeregfile_128x64.sv tb/models/icg_cells.sv tests/xprop_tb.sv
+XPROP_FILES = $(XPROP)/level.svh $(XPROP_RTL) tb/models/fakeregfile_128x64.sv tb/models/icg_cells.sv tests/xprop_tb.sv
 XPROP_PLUSARGS =
 
+# The bench names the level under test by the macro that the first file defines
 check-xprop:
 	@mkdir -p $(XPROP)
+	@echo '`define CCE_TOP $(TOP)' > $(XPROP)/level.svh
 	@echo "Simulating $(TOP) from X through its resets"
 	@failed=0; \
 	$(CHECK_TIME_LIMIT) $(call xprop_sim,xprop_tb,$(XPROP_FILES),$(XPROP_PLUSARGS)) 2>&1 | tee $(XPROP)/run.log || failed=1; \
@@ -211,7 +214,8 @@ expect_failure = echo "Self-test $(1)"; \
     tail -5 $(SELFTEST)/$(1).log; echo "  failed for another reason"; failed=1; \
   fi
 
-check-selftest: $(CELL_MODELS)
+# Flat timing on a tight budget, a slow clock pin, a slow port input and a heavy crossing load
+check-selftest-flat:
 	@mkdir -p $(SELFTEST)
 	@failed=0; \
 	$(call expect_failure,flat_setup,^FAIL setup,$(SUBMAKE) check-flat-timing FLAT_SESSIONS=func:slow \
@@ -231,6 +235,24 @@ check-selftest: $(CELL_MODELS)
 	  FLAT=$(SELFTEST)/flat_crossing CROSSING_LOADS=$(SELFTEST)/heavy_loads.csv); \
 	$(call expect_failure,crossing_level,^FAIL no load of u_slice9,python3 scripts/crossing_load.py annotate \
 	  --loads $(SELFTEST)/crossing/loads.csv --level u_slice9 --spef $(TOP_CHECK_SPEF_SLOW) --out $(SELFTEST)/no_level.spef); \
+	$(call verdict,self-test of flat timing)
+
+# Scan shift through a cut chain and through a flop held out of shift
+check-selftest-scan: $(CELL_MODELS)
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
+	python3 tests/cases/tamper_netlist.py scan-link $(SLICE_CHECK_NETLIST) $(SELFTEST)/scan_link.v || failed=1; \
+	$(call expect_failure,scan_link,^FAIL chain,$(SUBMAKE) check-scan-slice \
+	  SCAN=$(SELFTEST)/scan_link SLICE_CHECK_NETLIST=$(SELFTEST)/scan_link.v); \
+	python3 tests/cases/tamper_netlist.py scan-enable $(SLICE_CHECK_NETLIST) $(SELFTEST)/scan_enable.v || failed=1; \
+	$(call expect_failure,scan_enable,expected,$(SUBMAKE) check-scan-slice \
+	  SCAN=$(SELFTEST)/scan_enable SLICE_CHECK_NETLIST=$(SELFTEST)/scan_enable.v); \
+	$(call verdict,self-test of scan shift)
+
+check-selftest: $(CELL_MODELS)
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
+	$(SUBMAKE) check-selftest-flat || failed=1; \
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(SLICE_PLACED_DEF) > $(SELFTEST)/all_slvt.def || failed=1; \
 	$(call expect_failure,cells_slvt,^FAIL SLVT,$(SUBMAKE) check-cells-slice CELLS=$(SELFTEST)/cells \
 	  SLICE_PLACED_DEF=$(SELFTEST)/all_slvt.def SLICE_CHECK_DEF=$(SELFTEST)/all_slvt.def); \
@@ -238,12 +260,7 @@ check-selftest: $(CELL_MODELS)
 	  SLICE_IR_REPORT=tests/cases/ir_slice_report.json TOP_IR_REPORT=tests/cases/ir_top_report.json); \
 	$(call expect_failure,ir_missing,^FAIL missing input,$(SUBMAKE) check-ir-sum \
 	  SLICE_IR_REPORT=tests/cases/ir_slice_report.json TOP_IR_REPORT=$(SELFTEST)/no_report.json); \
-	python3 tests/cases/tamper_netlist.py scan-link $(SLICE_CHECK_NETLIST) $(SELFTEST)/scan_link.v || failed=1; \
-	$(call expect_failure,scan_link,^FAIL chain,$(SUBMAKE) check-scan-slice \
-	  SCAN=$(SELFTEST)/scan_link SLICE_CHECK_NETLIST=$(SELFTEST)/scan_link.v); \
-	python3 tests/cases/tamper_netlist.py scan-enable $(SLICE_CHECK_NETLIST) $(SELFTEST)/scan_enable.v || failed=1; \
-	$(call expect_failure,scan_enable,expected,$(SUBMAKE) check-scan-slice \
-	  SCAN=$(SELFTEST)/scan_enable SLICE_CHECK_NETLIST=$(SELFTEST)/scan_enable.v); \
+	$(SUBMAKE) check-selftest-scan || failed=1; \
 	$(call expect_failure,xprop,is x,$(SUBMAKE) check-xprop XPROP=$(SELFTEST)/xprop XPROP_PLUSARGS=+no_reset); \
 	sed '0,/ INVx1_ASAP7_75t_L / s// INVx1_ASAP7_75t_SL /' $(SLICE_ECO_CHECK_DEF) > $(SELFTEST)/eco_banned.def || failed=1; \
 	$(call expect_failure,eco_banned,^FAIL 1 banned instances of class slvt_x1,python3 scripts/eco_compare.py \

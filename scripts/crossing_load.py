@@ -17,12 +17,13 @@ measure.add_argument("--slice-def", required=True)
 measure.add_argument("--tech-lef", required=True)
 measure.add_argument("--rules", required=True)
 measure.add_argument("--slice-master", default="cce_slice")
+measure.add_argument("--top-level", default="cce_top", help="the top's name in the loads")
 measure.add_argument("--out", required=True, help="CSV of added load by net")
 measure.add_argument("--summary", required=True)
 
 annotate = sub.add_parser("annotate", help="add the measured load to one level's SPEF")
 annotate.add_argument("--loads", required=True)
-annotate.add_argument("--level", required=True, help="cce_top, or a slice instance")
+annotate.add_argument("--level", required=True, help="the top's name, or a slice instance")
 annotate.add_argument("--spef", required=True)
 annotate.add_argument("--out", required=True)
 
@@ -239,6 +240,7 @@ class Bins:
 
 def measure_loads():
     layers = read_layers(args.tech_lef)
+    print(f"Reading {args.rules}")
     tables = read_rules(args.rules)
     print(f"Reading {args.slice_def}")
     units, slice_die, _, slice_wires = read_def(args.slice_def, layers, SLICE_LAYERS, True)
@@ -332,7 +334,7 @@ def measure_loads():
         writer = csv.writer(stream)
         writer.writerow(["level", "net", "added_ff"])
         for net, load in sorted(top_loads.items()):
-            writer.writerow(["cce_top", net, f"{load:.4f}"])
+            writer.writerow([args.top_level, net, f"{load:.4f}"])
         for (name, net), load in sorted(slice_loads.items()):
             writer.writerow([name, net, f"{load:.4f}"])
     lines = [

@@ -9,7 +9,9 @@ set slice_netlist $::env(SLICE_NETLIST)
 set slice_spef $::env(SLICE_SPEF)
 set sdc $::env(SDC)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
-puts "Flat timing of cce_top, $mode mode, $corner corner"
+set top_level cce_top
+if {[info exists ::env(TOP_LEVEL)]} { set top_level $::env(TOP_LEVEL) }
+puts "Flat timing of $top_level, $mode mode, $corner corner"
 
 # Name each slice's own parasitics
 # A file name with %s takes the instance's name, for parasitics that carry the load of the
@@ -35,10 +37,10 @@ foreach lib $::env(LIBS) { read_liberty $lib }
 puts "Reading $top_netlist and $slice_netlist"
 read_verilog $top_netlist
 read_verilog $slice_netlist
-link_design cce_top
+link_design $top_level
 
 # Annotate the top's wires, then each slice's
-puts "Reading the parasitics of cce_top"
+puts "Reading the parasitics of $top_level"
 read_spef $top_spef
 foreach slice $slices {
   puts "Reading the parasitics of $slice"
@@ -95,21 +97,21 @@ if {$mode eq "func"} {
     if {$insertion > [lindex $latest 0]} { set latest [list $insertion $name] }
     if {$insertion < [lindex $earliest 0]} { set earliest [list $insertion $name] }
     set level [lindex [split $name /] 0]
-    if {$level ni $slices} { set level cce_top }
+    if {$level ni $slices} { set level $top_level }
     dict incr counts $level
   }
   close $stream
 
   # Count the sinks of each level
   # A slice without sinks was not linked as its netlist, so nothing inside it was measured.
-  foreach level [concat cce_top $slices] {
+  foreach level [concat $top_level $slices] {
     if {![dict exists $counts $level]} {
       puts "FAIL no clock sink measured in $level"
       lappend failures sinks
       dict set counts $level 0
     }
   }
-  puts "clock sinks: [llength $sinks] ([dict get $counts cce_top] in cce_top, [dict get $counts u_slice0] in u_slice0, [llength $srams] SRAMs)"
+  puts "clock sinks: [llength $sinks] ([dict get $counts $top_level] in $top_level, [dict get $counts u_slice0] in u_slice0, [llength $srams] SRAMs)"
 
   # Hold the tree to the insertion and skew limits
   set insertion_limit 600.0
@@ -201,7 +203,7 @@ if {[info exists ::env(CROSSING_LOADS)] && $::env(CROSSING_LOADS) ne ""} {
   set loads {}
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] level net added
-    set name [expr {$level eq "cce_top" ? $net : "$level/$net"}]
+    set name [expr {$level eq $top_level ? $net : "$level/$net"}]
     lappend loads [list $name $added]
   }
   close $stream

@@ -6,8 +6,14 @@ set limit 2.5
 set drops {}
 set failed 0
 
+# Name the two levels
+set slice_level cce_slice
+set top_level cce_top
+if {[info exists ::env(SLICE_LEVEL)]} { set slice_level $::env(SLICE_LEVEL) }
+if {[info exists ::env(TOP_LEVEL)]} { set top_level $::env(TOP_LEVEL) }
+
 # Read each supply net's drop from each level's sign-off report
-foreach {level file} [list cce_slice $::env(SLICE_REPORT) cce_top $::env(TOP_REPORT)] {
+foreach {level file} [list $slice_level $::env(SLICE_REPORT) $top_level $::env(TOP_REPORT)] {
   puts "Reading the IR drop of $level from $file"
   if {![file exists $file]} {
     puts "FAIL missing input $file"
@@ -17,6 +23,11 @@ foreach {level file} [list cce_slice $::env(SLICE_REPORT) cce_top $::env(TOP_REP
   set stream [open $file]
   set report [json::json2dict [read $stream]]
   close $stream
+  if {![dict exists $report top] || [dict get $report top] ne $level} {
+    puts "FAIL $file is not a report of $level"
+    set failed 1
+    continue
+  }
   if {![dict exists $report checks ir items]} {
     puts "FAIL $file holds no IR check"
     set failed 1
@@ -47,9 +58,9 @@ dict for {net levels} $drops {
     set failed 1
     continue
   }
-  set total [expr {[dict get $levels cce_slice] + [dict get $levels cce_top]}]
+  set total [expr {[dict get $levels $slice_level] + [dict get $levels $top_level]}]
   set line [format "%s: slice %.3f%% + top %.3f%% = %.3f%% (limit %.1f%%)" \
-    $net [dict get $levels cce_slice] [dict get $levels cce_top] $total $limit]
+    $net [dict get $levels $slice_level] [dict get $levels $top_level] $total $limit]
   if {$total > $limit} {
     puts "FAIL $line"
     set failed 1

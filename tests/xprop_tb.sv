@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Level under test
+`ifndef CCE_TOP
+`define CCE_TOP cce_top
+`endif
+
 module xprop_tb;
 
   // Both resets at the specification's minimum length
@@ -31,7 +36,7 @@ module xprop_tb;
   always #0.625ns clk = ~clk;
   always #5ns apb_clk = ~apb_clk;
 
-  cce_top dut (
+  `CCE_TOP dut (
     .clk, .rst_n, .apb_clk, .apb_rst_n,
     .apb_sel, .apb_enable, .apb_write, .apb_addr, .apb_wdata, .apb_rdata, .apb_ready, .apb_slverr, .apb_irq,
     .ev0_valid(1'b0), .ev0_data('0), .ev0_ready(ev_ready[0]), .gr0_valid(gr_valid[0]), .gr0_data(), .gr0_ready(1'b0),
