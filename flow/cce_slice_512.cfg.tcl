@@ -12,6 +12,11 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Fill without drive-1 SLVT cells
+# The SLVT DECAPx1 has no Liberty view, so the banned list leaves it out, but it is a
+# drive-1 SLVT cell all the same.
+set fill_cells [lsearch -all -inline -not $fill_cells *x1_ASAP7_75t_SL]
+
 # Spare cells
 # A group stands at every point of a square grid over the logic between the SRAM columns,
 # its inputs tied low through the group's own tie cell. The mix covers the gates that

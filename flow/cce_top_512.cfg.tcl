@@ -13,6 +13,11 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Fill without drive-1 SLVT cells
+# The SLVT DECAPx1 has no Liberty view, so the banned list leaves it out, but it is a
+# drive-1 SLVT cell all the same.
+set fill_cells [lsearch -all -inline -not $fill_cells *x1_ASAP7_75t_SL]
+
 # Spare cells, as in the slice, over the west region and the central channel
 set spare_pitch 20.0
 set spare_tie TIELOx1_ASAP7_75t_R
