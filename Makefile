@@ -86,6 +86,22 @@ release-1.0-sources:
 	  echo "Wrote release 1.0's $(RELEASE_1_0_CHANGED) into $(RELEASE_1_0)"; \
 	fi
 
+# Write the patch again after a change to a source that it covers, from the commit that
+# holds release 1.0's sources, and check that it gives them back
+RELEASE_1_0_COMMIT = fad5a96
+.PHONY: release-1.0-patch
+release-1.0-patch:
+	@rm -f eco/release_1_0.patch.new
+	@for file in $(RELEASE_1_0_CHANGED); do \
+	  git show $(RELEASE_1_0_COMMIT):$$file > $(RELEASE_1_0).$$(basename $$file).old && \
+	  { diff -u --label a/$$file --label b/$$file $$file $(RELEASE_1_0).$$(basename $$file).old >> eco/release_1_0.patch.new; \
+	    [ $$? -le 1 ]; } && rm $(RELEASE_1_0).$$(basename $$file).old || exit 1; \
+	done
+	@mv eco/release_1_0.patch.new eco/release_1_0.patch
+	@echo "Wrote eco/release_1_0.patch from commit $(RELEASE_1_0_COMMIT)"
+	@rm -rf $(RELEASE_1_0)
+	@$(MAKE) --no-print-directory release-1.0-sources
+
 # Slice
 SLICE := cce_slice
 SLICE_BUILD ?= build/$(SLICE)
@@ -264,7 +280,8 @@ power-sources: pdn-top
 # don't depend on one another, and counts them
 CI_OUT = build/ci
 CI_STEPS = ci-kit-update ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early \
-  ci-top-early ci-slice-eco2-synthesis
+  ci-top-early ci-slice-eco2-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
+  ci-512-slice-equivalence ci-512-slice-early ci-512-top-early
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
@@ -274,8 +291,8 @@ ci: $(CI_STEPS)
 ci-kit-update: eco-kit
 
 # Bench, coverage and mutants on the RTL of release 1.1
-# The two levels' bench and mutant runs go side by side, and share the cores.
-CI_JOBS ?= 7
+# The four levels' bench and mutant runs go side by side, and share the cores.
+CI_JOBS ?= 4
 
 ci-slice-function:
 	signoff run signoff/cce_slice_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
@@ -299,6 +316,25 @@ ci-top-early: synth-top
 # The ECO's synthesis of the release 1.1 RTL, proved equal to it
 ci-slice-eco2-synthesis: equiv-synth-slice-eco2
 
+# The 512-connection derivative: bench, coverage and mutants of both levels, the slice
+# through placement held to its floorplan and proved equal to the RTL, and the early
+# sign-off of both levels
+ci-512-slice-function: derivative-sources
+	signoff run signoff/cce_slice_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_JOBS)
+
+ci-512-top-function: derivative-sources
+	signoff run signoff/cce_top_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_512_function -j $(CI_JOBS)
+
+ci-512-slice-place: place-slice-512 check-slice-512 test-check-slice-512
+
+ci-512-slice-equivalence: equiv-placed-slice-512
+
+ci-512-slice-early: place-slice-512
+	signoff run signoff/cce_slice_512.toml --early $(SLICE_512_BUILD)/placed.def --out $(CI_OUT)/slice_512_early -j $(THREADS)
+
+ci-512-top-early: synth-top-512
+	signoff run signoff/cce_top_512.toml --early $(TOP_512_NETLIST) --out $(CI_OUT)/top_512_early -j $(THREADS)
+
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
@@ -308,11 +344,14 @@ print-ci-steps:
 # built with, but no longer signed off here: their RTL has the sample stride fault.
 # signoff-release-1.0 runs their sign-off. Each part runs even when one before it fails,
 # and the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars.
+# The 512-connection derivative is built and signed off in the same run, after release
+# 1.1, without the release bars (SIGNOFF_512_FLAGS), since its first pass is not closed.
 # The layouts, and every other file that both branches read, are built first. The sign-off
 # runs and the checks that read them then go one after another, and beside them the proofs,
 # the four-state run and the self-tests, on SIDE_THREADS cores.
-SIGNOFF_CHAIN = signoff-slice-eco2 signoff-top-eco2 check-eco2
-SIGNOFF_SIDE = equiv-slice-eco2 check-xprop check-selftest check-eco2-selftest
+SIGNOFF_CHAIN = signoff-slice-eco2 signoff-top-eco2 check-eco2 signoff-slice-512 signoff-top-512 check-512 \
+  check-512-selftest
+SIGNOFF_SIDE = equiv-slice-eco2 check-xprop check-selftest check-eco2-selftest equiv-slice-512 equiv-top-512
 RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
   check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco
 SIGNOFF_JOBS ?= $(THREADS)
@@ -323,7 +362,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=0; \
-	$(MAKE) -k layouts-release-1.0 handoff-eco2 $(CELL_MODELS) || failed=1; \
+	$(MAKE) -k layouts-release-1.0 handoff-eco2 layouts-512 power-sources-512 $(CELL_MODELS) || failed=1; \
 	$(MAKE) -k -j 2 signoff-chain signoff-side || failed=1; \
 	if [ $$failed = 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: a part failed"; fi; \
 	exit $$failed

@@ -267,5 +267,7 @@ layouts-512: views-top-512
 signoff-slice-512: views-slice-512 power-sources-512
 	signoff run signoff/$(SLICE_512).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_512_FLAGS)
 
-signoff-top-512: views-top-512 power-sources-512 signoff-slice-512
+# The top's run reads the slice's views and layout, not its sign-off run, so it goes on when
+# the slice's run has found a miss
+signoff-top-512: views-top-512 power-sources-512
 	signoff run signoff/$(TOP_512).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_512_FLAGS)
