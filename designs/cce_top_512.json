@@ -76,7 +76,7 @@
       "+test=connections",
       "+test=profiles",
       "+test=reconnect",
-      "+test=stride"
+      "+test=stride +outstanding=2048"
     ],
     "timescale": "1ns/1ps",
     "defines": {

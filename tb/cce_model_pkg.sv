@@ -1,8 +1,12 @@
 // Congestion-control reference model
 
+`ifndef CONNECTIONS
+`define CONNECTIONS 256
+`endif
+
 package cce_model_pkg;
 
-  localparam int CONNECTIONS = 256;
+  localparam int CONNECTIONS = `CONNECTIONS;
   localparam int PORTS = 8;
   localparam int PROFILES = 16;
   localparam int RING_ENTRIES = 512;

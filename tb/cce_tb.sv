@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef CCE_TOP
+`define CCE_TOP cce_top
+`endif
+
 module cce_tb;
 
   import cce_model_pkg::*;
@@ -62,7 +66,7 @@ module cce_tb;
   logic [34:0]      scan_in;
   wire  [34:0]      scan_out;
 
-  cce_top dut (
+  `CCE_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .apb_clk    (apb_clk),
@@ -1102,7 +1106,15 @@ module cce_tb;
   task automatic errors_formats();
     longint at;
     event_t ev;
+    int dropped;
     setup(0, 10, 0, packets(8), 1'b1, "setup");
+
+    // A slice of 512 takes every 9-bit connection, so there connection 511 is opened and its acknowledgment counts.
+    dropped = 8;
+    if (511 < CONNECTIONS) begin
+      setup(0, 511, 0, packets(8), 1'b0, "setup");
+      dropped--;
+    end
 
     // Read another connection's state last, so that a dropped event that wrote back would show.
     setup(0, 11, 1, packets(5), 1'b0, "setup");
@@ -1124,8 +1136,12 @@ module cce_tb;
     scheduler[0].push(make_event(KIND_BACKLOG, 200, '0, 0));
     send_event(0, make_event(KIND_SEND, 201, 23'd9, 0), at);
     wait_cycles(20);
-    check(model[0].count[STAT_DROPPED] == 8, "drop_formats", $sformatf("model dropped %0d of 8", model[0].count[STAT_DROPPED]));
+    check(model[0].count[STAT_DROPPED] == dropped, "drop_formats",
+          $sformatf("model dropped %0d of %0d", model[0].count[STAT_DROPPED], dropped));
     query(0, 10, "drop_no_effect");
+    if (511 < CONNECTIONS) begin
+      query(0, 511, "high_connection");
+    end
     check_counters(0, "drop_counters");
   endtask
 
@@ -1201,6 +1217,15 @@ module cce_tb;
     check_counters(3, "error_counters");
   endtask
 
+  // Connections from CONNECTIONS up are refused. A slice of 512 has none, and the same commands must be done.
+  function automatic bit [1:0] range_status(int conn);
+    return (conn < CONNECTIONS) ? STATUS_DONE : STATUS_REFUSED;
+  endfunction
+
+  function automatic string range_check(int conn);
+    return (conn < CONNECTIONS) ? "high_connection" : "bad_connection";
+  endfunction
+
   // refusals and a connection whose acknowledgments never come
   task automatic errors_commands();
     bit [22:0] sequences [$];
@@ -1214,9 +1239,12 @@ module cce_tb;
     command(4, 4'd0, 50, 0, "bad_code", STATUS_REFUSED);
     command(4, 4'd9, 50, 0, "bad_code", STATUS_REFUSED);
     command(4, OP_PROFILE, 50, 0, "bad_code", STATUS_REFUSED);
-    command(4, OP_QUERY, 256, 0, "bad_connection", STATUS_REFUSED);
-    command(4, OP_TEARDOWN, 300, 0, "bad_connection", STATUS_REFUSED);
-    command(4, OP_RELEASE, 511, 0, "bad_connection", STATUS_REFUSED);
+    if (300 < CONNECTIONS) begin
+      setup(4, 300, 0, packets(8), 1'b0, "setup");
+    end
+    command(4, OP_QUERY, 256, 0, range_check(256), range_status(256));
+    command(4, OP_TEARDOWN, 300, 0, range_check(300), range_status(300));
+    command(4, OP_RELEASE, 511, 0, range_check(511), range_status(511));
 
     send_event(4, make_event(KIND_BACKLOG, 50, '0, 0), at);
     collect_grants(4, 50, 3, sequences);
@@ -1532,6 +1560,13 @@ module cce_tb;
     ack_to_grant(7, 77, 1'b0);
     ack_to_grant(7, 77, 1'b1);
 
+    // repeat in the last group of a wider picker
+    if (CONNECTIONS > 256) begin
+      setup(7, CONNECTIONS - 1, 0, packets(4), 1'b1, "setup");
+      ack_to_grant(7, CONNECTIONS - 1, 1'b0);
+      ack_to_grant(7, CONNECTIONS - 1, 1'b1);
+    end
+
     wait_cycles(400);
     stop_all();
     for (int p = 0; p < 7; p++) begin
@@ -1541,6 +1576,9 @@ module cce_tb;
       query(p, 100 + p, "window_query");
     end
     query(7, 77, "window_query");
+    if (CONNECTIONS > 256) begin
+      query(7, CONNECTIONS - 1, "window_query");
+    end
     setup(1, traffic_connection(1, 1), 2, packets(30), 1'b1, "setup_after_drain");
     check_all_counters("counters");
   endtask
@@ -2075,13 +2113,45 @@ module cce_tb;
     wait_cycles(4);
   endtask
 
+  // Each port takes the top 32 connections of its share through teardown and setup again, so that the last
+  // connection of the slice is among them at every size.
+  function automatic int spread_first(int p);
+    return (CONNECTIONS / PORTS) * (p + 1) - 32;
+  endfunction
+
   task automatic spread_port(input int p);
     int first;
     int injected;
-    first = 32 * p;
+    first = spread_first(p);
     injected = (first + 40) % CONNECTIONS;
     wait_windows_full(p, 0, CONNECTIONS - 1);
     $display("connections: port %0d has every connection at pending 63 at %0t", p, $time);
+
+    // Close one connection and interleave its events with a send and an acknowledgment of every other
+    // connection, each pair freeing one grant. The cleared open bit that a closing connection's event writes
+    // must reach no other connection.
+    quick_command(p, OP_TEARDOWN, injected, '0, '0, STATUS_DONE, "spread_teardown");
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      if (conn != injected) begin
+        scheduler[p].push(make_event(KIND_BACKLOG, injected, '0, 0));
+        scheduler[p].push(make_event(KIND_SEND, conn, 23'(conn), 0));
+        scheduler[p].push(make_event(KIND_ACK, conn, 23'(conn) ^ 23'h40_0000, 1));
+      end
+    end
+    wait_port_quiet(p);
+
+    // Open it again, which must leave every other backlog set, and free one more grant of each.
+    scheduler[p].push(make_event(KIND_IDLE, injected, '0, 63));
+    wait_port_quiet(p);
+    quick_command(p, OP_SETUP, injected, 32'(packets(64)), 32'd1, STATUS_DONE, "spread_setup");
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      if (conn != injected) begin
+        scheduler[p].push(make_event(KIND_SEND, conn, 23'(conn), 0));
+        scheduler[p].push(make_event(KIND_ACK, conn, 23'(conn) ^ 23'h40_0000, 1));
+      end
+    end
+    wait_port_quiet(p);
+    $display("connections: port %0d closed and opened connection %0d beside full windows at %0t", p, injected, $time);
 
     // repeat the backlog
     for (int conn = 0; conn < CONNECTIONS; conn++) begin
@@ -2144,8 +2214,17 @@ module cce_tb;
       ev = make_event(KIND_IDLE, injected, '0, 1);
       ev.backlog = 1'b1;
       scheduler[p].push(ev);
+
+      // Beyond a slice of 256 these two are dropped. A larger slice applies them, so there the send is
+      // acknowledged here and not by the scheduler, which would hold an odd connection's acknowledgment back.
+      if (256 + 31 * p < CONNECTIONS) begin
+        scheduler[p].managed[256 + 31 * p] = 1'b0;
+      end
       scheduler[p].push(make_event(KIND_SEND, 256 + 31 * p, 23'(p), 0));
       scheduler[p].push(make_event(KIND_ACK, 511 - p, 23'(p), 1));
+      if (256 + 31 * p < CONNECTIONS) begin
+        scheduler[p].push(make_event(KIND_ACK, 256 + 31 * p, 23'(p), 1));
+      end
       quick_command(p, OP_INJECT, injected, 32'(p | (100 << 7) | (1 << 14)), '0, STATUS_DONE, "spread_inject");
       scheduler[p].push(make_event(KIND_SEND, injected, 23'(p), 0));
       wait_port_quiet(p);
@@ -2199,6 +2278,7 @@ module cce_tb;
   endtask
 
   task automatic test_connections();
+    int climb;
     start_up(100.0, 100.0);
     commit_profile(1, make_profile(100000, 16, 64, 64, packets(64), packets(100)), "profile_commit");
     commit_profile(2, make_profile(100000, 32, 64, 64, packets(1), packets(5)), "profile_commit");
@@ -2209,6 +2289,12 @@ module cce_tb;
       for (int p = 0; p < PORTS; p++) begin
         quick_command(p, OP_SETUP, conn, 32'(packets(64)), 32'd1, STATUS_DONE, "spread_setup");
         scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+
+        // The connection climbs alone, by a grant a cycle, so a repeated backlog event reaches stage W in a
+        // cycle that grants its own connection. Time two of them near complementary pending counts.
+        climb = 8 + (7 * conn + 3 * p) % 48;
+        scheduler[p].schedule(cycle + climb + 3, make_event(KIND_BACKLOG, conn, '0, 0));
+        scheduler[p].schedule(cycle + 66 - climb, make_event(KIND_BACKLOG, conn, '0, 0));
       end
     end
     $display("connections: every connection set up on every port at %0t", $time);
@@ -2223,7 +2309,7 @@ module cce_tb;
       spread_port(7);
     join
     for (int p = 0; p < PORTS; p++) begin
-      query(p, 32 * p + 9, "window_query");
+      query(p, spread_first(p) + 9, "window_query");
     end
     check_all_counters("counters");
   endtask
@@ -2255,7 +2341,7 @@ module cce_tb;
       granted_sequence[scheduler[0].grants[index].connection] = scheduler[0].grants[index].sequence_number;
       index++;
     end
-    $display("reconnect: 256 connections open, backlogged and full at %0t", $time);
+    $display("reconnect: %0d connections open, backlogged and full at %0t", CONNECTIONS, $time);
 
     // tear down with the backlog set
     for (int conn = 0; conn < CONNECTIONS; conn++) begin
@@ -2274,7 +2360,7 @@ module cce_tb;
             $sformatf("connection %0d: backlog %0b pending %0d before the second setup", conn, model[0].backlog[conn],
                       model[0].pending[conn]));
     end
-    $display("reconnect: 256 connections closing with the backlog set at %0t", $time);
+    $display("reconnect: %0d connections closing with the backlog set at %0t", CONNECTIONS, $time);
 
     // set up again, with no backlog event
     total_before = scheduler[0].granted_total;
@@ -2580,8 +2666,12 @@ module cce_tb;
   localparam int FREE_WINDOW = 64;
   localparam int HELD_WINDOW = 4;
 
+  // Take the coverage case on port 7 before its groups, so that its first grant carries sequence 0.
+  localparam int COVERAGE_PORT = 7;
+
   int  stride_connection [PORTS];
   int  ports_done;
+  int  coverage_packets;
   real share_lowest [3][2];
   real share_highest [3][2];
 
@@ -2642,6 +2732,13 @@ module cce_tb;
     // change the stride with nothing outstanding
     if (model[p].stride != stride) begin
       run_command(p, OP_PORT, 0, 32'(stride), '0, 1'b0, "stride_port", status);
+    end
+
+    // release connections left open
+    for (int i = 0; i < size; i++) begin
+      if (model[p].connection[first + i].state != STATE_FREE) begin
+        quick_command(p, OP_RELEASE, first + i, '0, '0, STATUS_DONE, "stride_release");
+      end
     end
 
     // open the connections and set their backlog while gr_ready is low
@@ -2709,6 +2806,150 @@ module cce_tb;
     check_counters(p, "counters");
   endtask
 
+  // Hold `total` packets outstanding, spread evenly over every connection of a fresh port, at the smallest stride
+  // whose ring covers them, and require samples for every connection. Each window starts 1/65,536 of a packet above
+  // one packet less than its share, so that it rounds up to the share and a few samples do not raise it.
+  task automatic ring_coverage(input int p, input int total);
+    int window;
+    int stride;
+    int delay;
+    int acked;
+    int outstanding;
+    int peak;
+    int index;
+    int samples;
+    int missed;
+    int acks [CONNECTIONS];
+    longint unsigned start_window;
+    longint granted_before;
+    longint acks_before;
+    longint unsampled_before;
+    longint sampled;
+    longint start_cycle;
+    real rate;
+    real share;
+    real low;
+    real high;
+    real lowest;
+    real highest;
+    bit [1:0] status;
+
+    window = total / CONNECTIONS;
+    stride = 0;
+    while (stride < 3 && (RING_ENTRIES << stride) < total) begin
+      stride++;
+    end
+    if (window < 2 || window * CONNECTIONS != total || (RING_ENTRIES << stride) < total) begin
+      fail("ring_coverage", $sformatf("%0d packets cannot be spread evenly over %0d connections within the ring", total,
+                                      CONNECTIONS));
+      return;
+    end
+    start_window = packets(window - 1) + 1;
+    delay = 2 * total + 200;
+
+    // open every connection at the stride
+    run_command(p, OP_PORT, 0, 32'(stride), '0, 1'b0, "stride_port", status);
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      quick_command(p, OP_SETUP, conn, 32'(start_window), 32'(STRIDE_PROFILE), STATUS_DONE, "coverage_setup");
+    end
+    $display("stride: port %0d opened %0d connections with windows of %0d packets at stride %0d at %0t", p, CONNECTIONS,
+             window, 1 << stride, $time);
+
+    // The round trip is fixed and the grants run at half rate, so the picker keeps a strict rotation and the
+    // windows are full before the first acknowledgment returns.
+    scheduler[p].ready_mode = READY_LOW;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].manage(conn, 1, 1, delay, delay, 1'b0);
+      scheduler[p].start(conn, cycle);
+    end
+    wait_cycles(CONNECTIONS + 16);
+    scheduler[p].accepts.delete();
+    scheduler[p].log_accepts = 1'b1;
+    granted_before = scheduler[p].granted_total;
+    acks_before = model[p].count[STAT_ACKS];
+    unsampled_before = model[p].count[STAT_NO_SAMPLE];
+    start_cycle = cycle;
+    scheduler[p].ready_mode = READY_TOGGLE;
+
+    // grant three windows a connection
+    index = 0;
+    acked = 0;
+    peak = 0;
+    while (scheduler[p].granted_total - granted_before < 3 * total) begin
+      @(posedge clk);
+      while (index < scheduler[p].accepts.size()) begin
+        if (scheduler[p].accepts[index].ev.kind == KIND_ACK) begin
+          acked += int'(scheduler[p].accepts[index].ev.count);
+        end
+        index++;
+      end
+      outstanding = int'(scheduler[p].granted_total - granted_before) - acked;
+      if (outstanding > peak) begin
+        peak = outstanding;
+        if (peak == total) begin
+          $display("stride: port %0d holds %0d packets outstanding at %0t", p, peak, $time);
+        end
+      end
+    end
+    rate = real'(scheduler[p].granted_total - granted_before) / real'(cycle - start_cycle);
+    check(peak == total, "ring_coverage", $sformatf("port %0d: at most %0d of %0d packets outstanding", p, peak, total));
+
+    // Drain the last window with one acknowledgment a connection of a sequence far from the counter, which gives
+    // no sample. Its own acknowledgments would come after the grants stop, when even a ring too small covers them.
+    // A send already on the port when the connections stop still brings an acknowledgment, so cancel them twice.
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].stop(conn, cycle);
+      scheduler[p].cancel_acks(conn);
+    end
+    while (scheduler[p].directed.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    scheduler[p].log_accepts = 1'b0;
+    sampled = model[p].count[STAT_ACKS] - model[p].count[STAT_NO_SAMPLE] - (acks_before - unsampled_before);
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      scheduler[p].cancel_acks(conn);
+      scheduler[p].push(make_event(KIND_ACK, conn, model[p].next_sequence + 23'h40_0000, 255));
+    end
+    stop_port(p);
+    scheduler[p].ready_mode = READY_HIGH;
+
+    // count the acknowledgments of each connection
+    foreach (acks[conn]) begin
+      acks[conn] = 0;
+    end
+    foreach (scheduler[p].accepts[i]) begin
+      if (scheduler[p].accepts[i].ev.kind == KIND_ACK && int'(scheduler[p].accepts[i].ev.connection) < CONNECTIONS) begin
+        acks[scheduler[p].accepts[i].ev.connection]++;
+      end
+    end
+
+    // read every window back
+    share_bounds(0, 1'b0, low, high);
+    lowest = 100.0;
+    highest = 0.0;
+    missed = 0;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      run_command(p, OP_QUERY, conn, '0, '0, 1'b1, "window_query", status, 5'b00010);
+      samples = samples_in_window(start_window, longint'(result_beats[1][27:0]));
+      share = (acks[conn] > 0) ? real'(samples) * real'(1 << stride) / real'(acks[conn]) : 0.0;
+      if (samples == 0) begin
+        missed++;
+        fail("ring_coverage", $sformatf("port %0d stride %0d, %0d packets outstanding: connection %0d got no samples in %0d acknowledgments",
+                                        p, 1 << stride, total, conn, acks[conn]));
+      end else begin
+        check(share >= low && share <= high, "ring_coverage",
+              $sformatf("port %0d stride %0d: connection %0d took %0d samples in %0d acknowledgments, share x %0d = %0.2f outside %0.2f to %0.2f",
+                        p, 1 << stride, conn, samples, acks[conn], 1 << stride, share, low, high));
+      end
+      lowest = (share < lowest) ? share : lowest;
+      highest = (share > highest) ? share : highest;
+    end
+    $display("stride: port %0d stride %0d, %0d connections, %0d packets outstanding, %0.3f grants a cycle: share x %0d from %0.2f to %0.2f, %0d connections without a sample, %0d samples at %0t",
+             p, 1 << stride, CONNECTIONS, peak, rate, 1 << stride, lowest, highest, missed, sampled, $time);
+    check_counters(p, "counters");
+  endtask
+
   // Start every port with free windows, because under held grants a sampling fault fills the log with grant_stream
   // failures before any share is judged. Keep one call site for the group and one for the port, because the
   // compiler copies a task at every call.
@@ -2717,6 +2958,9 @@ module cce_tb;
     int sizes [$];
     bit held [$];
     stride_connection[p] = 1 + 29 * p;
+    if (p == COVERAGE_PORT && coverage_packets > 0) begin
+      ring_coverage(p, coverage_packets);
+    end
     case (p)
       0: begin
         strides = '{3, 1};
@@ -2896,7 +3140,9 @@ module cce_tb;
       end
       "stride": begin
         apb_half_ns = 1.45;
-        watchdog_ns = 80000.0;
+        coverage_packets = 0;
+        void'($value$plusargs("outstanding=%d", coverage_packets));
+        watchdog_ns = 80000.0 + 80.0 * real'(coverage_packets);
         test_stride();
       end
       default: fail("test_select", $sformatf("no run named %s", test_name));
