@@ -207,7 +207,8 @@ Release 1.1
 The plan of the 512-connection derivative was reviewed after release 1.0 in
 the same way, from the requirements, the plan, the locked limits and the
 released design's figures. One finding is a fault of release 1.0 itself and
-is fixed by release 1.1. The derivative's own findings are for its work.
+is fixed by release 1.1. The derivative's other findings are in the next
+section.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +236,103 @@ is fixed by release 1.1. The derivative's own findings are for its work.
        derivative's two limits files.
      - The whole lock is copied, the derivative's limits included.
      - ``signoff lock`` in CI.
+
+512-connection derivative
+-------------------------
+
+These findings of the same reading concern the derivative alone and are
+fixed in its design. Records are those of runs/. D2 and D3 are serious:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D2
+     - The ring keeps 512 entries. With 512 connections a window of one
+       packet each already fills stride 1, and at four packets each (2,048
+       outstanding) stride 1 gives no sample at all.
+     - A table of outstanding packets to stride, set by software
+       (Sandfly-CCE specification, section Sample stride at 512
+       connections), not a larger ring. Stride 8 covers 4,096 packets.
+       Beyond that, acknowledgments of overwritten entries give no sample
+       and are counted, as in release 1.x.
+     - The 512-connection stride run: 2,048 outstanding at stride 4, and
+       all 512 connections get samples.
+   * - D3
+     - The outlines grow to 141.1 x 189.8 um for the slice and 634.4 x
+       409.9 um for the top. With the LVT clock buffers of release 1.0 the
+       slice tree reached 219 to 281 ps at the first placement (SS,
+       placement estimates), past its 250 ps.
+     - SLVT clock buffers above drive 1 in the slice tree (182 to 230 ps),
+       and a split derived at the first placement: 350 ps to the slice
+       clock pins with two root delay buffers, 240 ps in the slice, latest
+       sink below 590 ps, skew 60 ps.
+     - The flat clock trial of both levels (record 16): 519.9 to 541.8 ps
+       and 21.9 ps of skew at SS, 298.5 to 353.7 ps and 55.2 ps at FF, over
+       all 108,697 sinks. The routed figures follow in the first full pass
+       (record 18).
+
+The other findings are minor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D5
+     - Ten SRAMs a slice make 80, with 160 SRAM clock pins on the
+       typical-only view of the SRAM, against 96 in R18.
+     - SRAM clock pins budgeted as sinks of the slice tree, as in R18.
+     - The flat clock trial, 20 of them among the 13,001 sinks of each slice
+       (record 16), and the flat timing check.
+   * - D6
+     - The cases that release 1.x drops or refuses as out of range
+       (connections 256, 300 and 511) are valid at 512, and the range
+       checks of the bench would fail on a correct derivative.
+     - Bench and model take ``CONNECTIONS`` from a define. At 512 the bench
+       uses those connections as valid ones, and connection 511 is set up,
+       carries traffic and is torn down.
+     - All runs at 512 (Sandfly-CCE verification, section Runs at 512).
+   * - D7
+     - The derivative is built on the updated kit from its first synthesis
+       and has no kit ECO. The compare of release 1.x, which finds banned
+       cells after the ECO, has no ECO to check.
+     - The update's rules in every stage and in the sign-off corners, which
+       extract with the scaled rules, and a project check that counts banned
+       instances.
+     - The banned-instance count at both levels, zero expected.
+   * - D8
+     - The state SRAMs' read address, driven in stage D, loads eight SRAMs
+       in two columns instead of four.
+     - None in the RTL. The path is timed at placement and watched in the
+       full pass.
+     - Placed setup of the slice -5.7 ps at SS, within 5% of the period
+       (record 17), and the first full pass (record 18).
+   * - D9
+     - The picker fields change 8 or 9 cycles after an acknowledgment is
+       accepted, and a grant follows three cycles later. A register added
+       for the wider picker would break the 12-cycle bound.
+     - 32 groups of 16 in the same two stages, no register added.
+     - The 12-cycle assertion of the bench at 512, also on connection 511
+       in the last group of the picker (``test=config``).
+   * - D10
+     - The number of scan chains is that of release 1.0, four a slice, and
+       each slice chain grows to about 3,243 flip-flops.
+     - Chains balanced within one flip-flop.
+     - Chains of 3,242 to 3,243 flip-flops at placement (record 17), and the
+       scan shift check.
+   * - D11
+     - CI adds both levels of the derivative to the checks of release 1.1,
+       and its time grows with them.
+     - CI runs the function checks of both levels, the placement of the
+       slice with its floorplan check and equivalence, and early sign-off.
+       Layout to GDS, full sign-off and the project checks run in ``make
+       signoff``.
+     - The measured time of CI, given in the README.

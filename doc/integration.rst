@@ -154,3 +154,47 @@ Slice ports).
 The design holds no spare cells, so no ECO of it can be metal-only: a change
 of logic adds cells on the base layers, and the masks of every layer that
 the new cells and their wires reach change with it.
+
+512-connection derivative
+-------------------------
+
+``cce_top_512`` is the same engine built for 512 connections a port, with
+eight ``cce_slice_512`` slices. Its ports, clocks, resets, port budgets,
+register map and software sequence are those of ``cce_top`` above, and
+connection numbers run from 0 to 511 on each port. It is not signed off. Its
+layouts come from a first full pass (runs/, record 18), and the README's
+section on the derivative gives its sign-off state and open items. Release 1.1
+remains the block that is signed off.
+
+=============================  ==================================  ====================================
+Figure                         ``cce_top``, release 1.1            ``cce_top_512``
+=============================  ==================================  ====================================
+Connections a port             256                                 512
+Slice die                      112.428 x 150.930 um (16,969 um2)   141.102 x 189.810 um (26,782.6 um2)
+Top die                        520.236 x 332.100 um (172,770 um2)  634.446 x 409.860 um (260,034 um2)
+SRAMs                          48, six a slice                     80, ten a slice
+SRAM clock pins                96                                  160
+SRAM power at 5 mW each        240 mW                              400 mW
+Spare cells                    none                                45 groups a slice, 60 in the top
+Kit                            late kit update by ECO              late kit update from synthesis
+=============================  ==================================  ====================================
+
+The SRAM power rests on the same assumption of 5 mW a SRAM as release 1.x, and
+the IR-drop limits are those of release 1.x. The clock limits are also the
+same (600 ps of insertion delay and 100 ps of skew at the slow corner), but
+the split between the levels differs. The top's trunk takes two root delay
+buffers and 350 ps to the slice clock pins, and the slice's tree 240 ps
+(Sandfly-CCE specification, section Clock split).
+
+A port with 512 connections fills the 512 entries of the ring at a window of
+one packet a connection. In step 2 of the typical start, set the stride from
+the packets that the port can have outstanding, by the table in the
+Sandfly-CCE specification, section Sample stride at 512 connections.
+
+The derivative holds groups of spare gates at both levels, each with a tie
+cell that holds its inputs low (Sandfly-CCE specification, section Spare
+cells). A change of combinational logic can then be made in the metal and via
+layers alone. The spare gates near the change are cut from their tie net and
+wired into the logic, and the base layers stay as they are. A change that
+needs a new register cannot be made from spares and still needs the base
+layers.

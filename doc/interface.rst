@@ -225,3 +225,31 @@ Setup while events drain a closing     Refused while in flight or pending is
 connection                             non-zero at the setup's stage M.
 Two acknowledgments of one sequence    Both may give samples; each is applied.
 =====================================  ==========================================
+
+512-connection derivative
+-------------------------
+
+``cce_top_512`` and ``cce_slice_512`` have the ports of ``cce_top`` and
+``cce_slice`` above, with the same names, widths, clocks and meanings, and the
+same registers, commands, response beats and counters. Only the number of
+connections differs.
+
+All connection numbers that the 9-bit fields carry, 0 to 511, are valid. An
+event for connection 256 or above, which release 1.x drops and counts in
+``stat_events`` bit 4, is applied like any other, and a command to such a
+connection, which release 1.x refuses, is carried out. The ID register reads
+0x0CCE0100 in both designs. Software that must tell them apart can query
+connection 256 after reset. Release 1.x refuses the query (status 1), and the
+derivative answers it (status 0, connection free).
+
+After reset each ring entry names connection 511 with stamp 0, and 511 is a
+valid connection here. The reset value can still match only an acknowledgment
+of connection 511 with no send before it, which is a fault of the scheduler
+(Sandfly-CCE specification, section Ring entry).
+
+With 512 connections a port fills the ring at stride 1 with a window of one
+packet a connection. A port that keeps more packets outstanding at stride 1
+gets few or no samples, which shows as its counter 2 approaching counter 1.
+Set the stride from the packets that a port can have outstanding (Sandfly-CCE
+specification, section Sample stride at 512 connections). The cases of Where
+requests meet are unchanged.

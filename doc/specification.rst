@@ -15,7 +15,8 @@ slices, the APB register file, the time base and the per-port counters. Ports
 and registers are listed in the interface description
 (Sandfly-CCE interface). This document gives the function, the arithmetic that the
 reference model computes bit for bit, the pipeline, the resets, the clocking
-and the floorplan.
+and the floorplan, and closes with what differs in the 512-connection
+derivative, a second design of the same engine.
 
 Requirements are the customer's requirements for Sandfly-CCE. The round-robin
 scan of per-connection counters under a credit check follows *Hardware
@@ -101,6 +102,14 @@ entries, two to a 64-bit word of the two ring SRAMs. Entry ``slot`` lies in
 ring SRAM ``slot[8]``, word ``slot[7:1]``, bits 31:0 for ``slot[0]`` = 0 and
 bits 63:32 otherwise. After reset every entry holds connection 511 and
 stamp 0.
+
+Note that connection 511 is never valid in release 1.x, but is valid in the
+512-connection derivative. The reset value still gives no false sample there.
+A sample is taken only when the sequence lies among the last 512 x 2^k
+granted, and with the send reported before its acknowledgment, as the
+scheduler must, the entry at that slot was then written by that sequence's
+send. The reset value can therefore match only an acknowledgment of
+connection 511 with no send before it, which is a fault of the scheduler.
 
 Each port has a sample stride of 2^k packets (k = 0 to 3, set by the port
 control command, 0 after reset). The sequences fall into groups of 2^k that
@@ -558,3 +567,258 @@ the higher capacitance costs, and keeps the floorplan, pins, SRAMs, slice
 instances and the clock tree's structure. Beyond the banned instances, at
 most 5% of the standard-cell instances of a level may be resized, replaced or
 moved.
+
+512-connection derivative
+-------------------------
+
+The 512-connection derivative is a second design of the engine at its own full
+size. Its slice ``cce_slice_512`` serves one port and 512 connections and is
+placed eight times (``u_slice0`` to ``u_slice7``) in ``cce_top_512``, which
+instantiates it with no parameter override. Release 1.1 is not changed by it
+and remains the design that is signed off.
+
+Make writes both levels into ``build/derivative/rtl/`` from
+``rtl/cce_slice.sv`` and ``rtl/cce_top.sv`` of release 1.1 (RTL freeze
+85e20b1). The modules are renamed and ``CONNECTIONS`` defaults to 512 in the
+slice. No other line differs, and make checks the count of changed lines.
+Clocks, resets, modes, port names and widths, signal prefixes, port budgets
+and the number of scan chains are those of release 1.0. The sections above
+hold for the derivative with ``CONNECTIONS`` = 512, except where this section
+says otherwise.
+
+Limits
+~~~~~~
+
+The sign-off configurations ``signoff/cce_slice_512.toml`` and
+``signoff/cce_top_512.toml`` lock limits of the same names. They are the
+targets of release 1.0 from the requirements, unchanged, and planned sizes set
+for the derivative.
+
+=======================================  ==============================================
+Target                                   Limit
+=======================================  ==============================================
+Events retired per cycle and slice       1.0
+Acknowledgment to grant eligibility      12 cycles
+Clocks and uncertainties                 as release 1.0 (``clk`` 800 MHz, ``apb_clk``
+                                         100 MHz, 40 ps of setup uncertainty)
+Port budgets                             as release 1.0 (Integration notes, section
+                                         Port timing)
+Insertion delay and skew                 600 ps and 100 ps at the slow corner
+Slice                                    a rectangle at 54% utilization, aspect 2:1 at
+                                         most, signals on M1 to M5
+Top                                      two rows of four slices, plain channels of
+                                         12 um at most
+SLVT share of cells                      32% at most
+Static IR drop                           0.6% slice, 1.9% top, 2.5% in all
+Planned cells                            72,000 a slice, 18,000 for the top
+=======================================  ==============================================
+
+Connections
+~~~~~~~~~~~
+
+All connection numbers from 0 to 511 are valid. An event or a command for a
+connection of 256 or above, which release 1.x drops and counts or refuses as
+out of range, is handled like any other, and the range conditions of the event
+format and of the configuration commands do not apply. The reset value of the
+ring names connection 511 (see the note in section Ring entry).
+
+State memory and picker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The state words stand in four banks of two ``fakeregfile_128x64`` SRAMs, which
+hold the low and high 64-bit halves of the 128-bit word. The bank is
+connection bits 8:7 and the word address bits 6:0. The state memory selects
+the bank by ``read_connection[8:7]`` and holds the selected word for stage E.
+The ring is unchanged, two SRAMs of 512 entries. A slice therefore holds ten
+SRAMs and the engine 80, with 160 SRAM clock pins (``rclk`` and ``wclk``).
+
+The grant picker has 32 groups of 16 connections in the same two pipelined
+stages. The eligibility vector of each group is registered in stage 1 and
+picked in stage 2 with the current pointer. No register was added to the
+pipeline. The picker fields still change 8 or 9 cycles after an
+acknowledgment is accepted, and the bound of 12 cycles holds as at 256
+connections.
+
+Sample stride at 512 connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring keeps 512 entries, and a stride of 2^k covers 512 x 2^k outstanding
+packets of a port. With 512 connections at a window of one packet a port
+already has 512 packets outstanding, so software must set the stride from the
+number of packets that the port can have outstanding:
+
+=======================  ======  ==============================  ===============================
+Packets outstanding      Stride  Mean window, 512 connections    Round trip covered at line rate
+=======================  ======  ==============================  ===============================
+up to 512                1       up to 1 packet                  1.31 us
+513 to 1,024             2       up to 2 packets                 2.62 us
+1,025 to 2,048           4       up to 4 packets                 5.24 us
+2,049 to 4,096           8       up to 8 packets                 10.5 us
+above 4,096              none    above 8 packets                 n/a
+=======================  ======  ==============================  ===============================
+
+The round trips are those of 256-byte packets at 390.6 M packets/s. Beyond
+4,096 packets no stride covers the ring, and acknowledgments of overwritten
+entries give no sample and are counted, as in release 1.x. The rules of
+section Ring entry stand. A stride of 2^k calls for profiles with a step 2^k
+times larger, and the stride is changed only while the port has no packets
+outstanding. The spacing figures of that section were computed for N from 1 to
+512 and hold for the derivative.
+
+Sizes at 512 connections
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 512 connections a slice has 512 x 14 picker flip-flops and 512 registered
+eligibility bits, and its profiles, event queue and pipeline are those of the
+256-connection slice, about 13,000 flip-flops in all. The plan for the slice
+is the first synthesis at 256 connections plus twice the cells that each
+further 128 connections added there.
+
+The first synthesis of the derivative, run with the project's synthesis script
+for it (``tools/README.rst`` names the tool of each step), gave these counts:
+
+=========================  ============  ===============  ==========
+Level                      Planned       First synthesis  Difference
+=========================  ============  ===============  ==========
+``cce_slice_512``          72,000        72,269           +0.4%
+``cce_top_512`` alone      18,000        16,663           -7.4%
+Engine (8 + 1)             594,000       594,815          +0.1%
+=========================  ============  ===============  ==========
+
+The slice has a cell area of 12,642 um2 and a worst slack of -192 ps on ideal
+clocks and fan-out wires. Both levels are within 15% of their plan, which
+therefore stands, and no breakdown by unit is needed.
+
+Kit
+~~~
+
+The derivative is built on the kit after the late kit update from its first
+synthesis on, read as in section Late kit update. The banned masters are
+barred in synthesis and in every layout stage by a dont-use list that make
+builds by script from the rule of the update (``build/eco/banned_cells.txt``).
+The layout stages read a kit folder, ``build/derivative/asap7``, whose
+placement estimates and extraction rules carry the 8% higher wire capacitance
+on M1 to M7, and the sign-off corners extract with the same scaled rules.
+There is no kit ECO stage. The project's checks count banned instances at both
+levels, and zero are expected.
+
+Outlines
+~~~~~~~~
+
+The core of the slice follows from the first synthesis as in release 1.x: the
+cell area with every flip-flop counted as its scan twin (10,836 um2), 4% for
+taps, port buffers and repair, and the ten SRAMs (2,809 um2), over 54%
+utilization, which is 26,071 um2. At an aspect of 1.35 that is a core of
+138.94 x 187.65 um and a die of 141.102 x 189.810 um (26,782.6 um2). The first
+placement reached 54.6% (runs/, record 17), within a point of the target.
+
+Five SRAMs stand in each column. The west column holds ring SRAM 0 at its
+north end and then state banks 0 and 1, the east column ring SRAM 1 and then
+banks 2 and 3. Their pins, all on M4 at one edge, face the logic, so the west
+column is mirrored. The pins of the slice are placed as in release 1.x.
+
+Signal routing over the SRAMs is obstructed on M5. The obstruction is added
+after the power grid is built, because the grid builder leaves obstructed
+areas bare. The first route of the slice, without it, left 7 router markers
+where the router dropped an M4-M5 via onto the write-address pin
+``waddr_in[2]`` at the macro edge, whose M4 pin lies 0.024 um beside an M4
+supply bar of the macro. With the obstruction the router leaves each SRAM pin
+sideways on M4, and the slice routes with no marker.
+
+The die of the top follows from the slice in the same way. Four slices of
+141.102 um, three channels of 11.826 um and the west region of 30.24 um make a
+core 630.126 um wide. Two slices of 189.810 um, the central channel of 11.880
+um and two edge strips of 7.02 um make it 405.540 um high. With the core
+margin the die is 634.446 x 409.860 um (260,034 um2). Both channel widths are
+within the 12 um limit, and slices, regions and pins are arranged as in
+release 1.x.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels of the derivative hold spare cells, which release 1.x does not. A
+group holds 17 RVT gates, none of them banned (two INVx1, INVx2, two NAND2x1,
+two NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AO21x1, OA21x2, AO22x1, OA22x2,
+AO32x1 and BUFx2), and one TIELOx1 tie cell that ties all inputs of the group
+low. After global placement a script places a group at each point of a 20 um
+square grid over the core that is clear of the SRAM and slice halos. The
+groups are then legalized and marked do-not-touch.
+
+=================  ======  =====  =========  ============================================
+Level              Groups  Gates  Tie cells  Where
+=================  ======  =====  =========  ============================================
+``cce_slice_512``  45      765    45         the logic between the SRAM columns
+``cce_top_512``    60      1,020  60         40 in the west region, the rest in the
+                                             channels and edge strips
+=================  ======  =====  =========  ============================================
+
+The groups are sized by the functional fix of release 1.1, which added 89
+cells (17 AO32, 10 full adders, 9 AND2, 8 XOR2, 8 inverters, 5 OR2, 5 AO21, 4
+XNOR2 and single cells of other kinds). On a 20 um grid any point of the logic
+away from the edges has at least 8 groups (136 gates) within 35 um and at
+least 12 (204 gates) within 43 um. A change of that size can therefore be made
+from spares within a short wire of its pins, with cells that a group lacks,
+such as the full adder, built from several spare gates. Spare cells are
+combinational only, and a change that needs a new register still needs the
+base layers.
+
+Clock split
+~~~~~~~~~~~
+
+Release 1.0 split the 600 ps limit as 300 ps for the trunk of the top and 250
+ps for the tree of the slice (section Clocking). At the first placement of the
+derivative the slice tree with the LVT clock buffers of release 1.0 reached
+219 to 281 ps (slow corner, placement estimates). SLVT clock buffers above
+drive 1 (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with ``BUFx16f`` at the root)
+took it to 182 to 230 ps, and the layout uses them. The trunk and H of the top
+reach the slice clock pins in 281 ps without root delay (slow corner,
+placement estimates, SLVT trunk buffers as in release 1.0). The top adds root
+delay buffers until the latest sink nears 600 ps on estimates, for the reason
+given in section Clocking. That takes two buffers and puts the slice clock
+pins at 350 ps. Level by level the latest sink then stays under about 580 ps,
+and the structure of release 1.0 is kept.
+
+A flat trial at the first placement of both levels (runs/, record 16) timed
+both trees on placement estimates to all 108,697 sinks: 13,001 in each slice,
+its 20 SRAM clock pins included, and 4,689 in the top.
+
+======  ====================  =========  ========
+Corner  Insertion delay       Mean       Skew
+======  ====================  =========  ========
+SS      519.9 to 541.8 ps     534.9 ps   21.9 ps
+FF      298.5 to 353.7 ps                55.2 ps
+======  ====================  =========  ========
+
+The budget of the derivative is derived from these figures. Unlike that of
+release 1.0, its trunk budget includes the root delay.
+
+=======================================  ==========================  ==========================
+Budget at the slow corner                Release 1.x                 Derivative
+=======================================  ==========================  ==========================
+Top clock pin to slice clock pin         300 ps, root delay apart    350 ps with root delay
+                                                                     (285 ps without)
+Slice clock pin to every sink            250 ps                      240 ps
+Latest sink, planned                     550 ps                      below 590 ps
+Skew across the hierarchy, planned       80 ps                       60 ps
+=======================================  ==========================  ==========================
+
+The limits stay at 600 ps and 100 ps. The routed figures come from the first
+full pass (runs/, record 18) and are given in the README's section on the
+derivative.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Timing at placement is taken at the slow corner with scan flip-flops and clock
+gates in place, 5% on-chip variation and 40 ps of setup uncertainty. Both
+levels are within 5% of the 1.25 ns period (62.5 ps) on ideal clocks.
+
+======================================  ======================================  ==========
+Figure                                  Value                                   Run
+======================================  ======================================  ==========
+Slice setup, ideal clocks               -5.7 ps                                 record 17
+Top setup, ideal clocks                 +57.4 ps                                record 17
+Slice setup with its trial tree         +71.4 ps (routed, flow's estimate)      record 16
+Flat timing with both trial trees       setup +51.2 ps and hold +33.1 ps at     record 16
+                                        SS, hold +1.3 ps at FF
+======================================  ======================================  ==========

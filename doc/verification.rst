@@ -580,3 +580,84 @@ group (stride 2, two connections). The ``window_query`` failures are windows
 that differ from the model's although every share stays in its bound, and
 the ``grant_stream`` failures come from the first held group at stride 8.
 The sign-off mutation check was not repeated with twelve runs.
+
+512-connection derivative
+-------------------------
+
+The derivative is checked by the same testbench and model at 512
+connections. Two macros select it. ``CONNECTIONS`` sets the connection
+count of the model (256 by default), and ``CCE_TOP`` names the level that the
+bench places as ``dut`` (``cce_top`` by default). Compile the two level
+modules that make writes into ``build/derivative/rtl/`` in place of
+``rtl/cce_slice.sv`` and ``rtl/cce_top.sv``, and define both macros. For
+example::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cce_tb \
+        -DCONNECTIONS=512 -DCCE_TOP=cce_top_512 -f files.f
+    obj_dir/Vcce_tb +test=workload
+
+Runs at 512
+~~~~~~~~~~~
+
+All runs of section Runs are made at 512 connections, with the checks of
+section Checks. The runs that span the connections take all 512, and
+connection 511 is set up, carries traffic and is torn down. ``connections``
+takes the top 32 connections of the share of each port through teardown and a
+second setup, which on port 7 are 480 to 511, and ``reconnect`` takes all 512
+connections of port 0. The cases that release 1.x drops or refuses as out of
+range are valid at 512. ``errors`` sets up connection 511, whose event is then
+applied instead of dropped, and its commands to connections 256, 300 and 511
+must be carried out (check ``high_connection`` in place of
+``bad_connection``). ``config`` also measures acknowledgment to grant on
+connection 511, in the last group of the picker, so that ``ack_to_grant``
+holds the 12-cycle bound for the wider picker. ``workload`` gives the sign-off
+figure ``bench_events_per_cycle`` at 512, whose goal is at least 1.0.
+
+The 512-connection stride run covers finding D2 of the design review. It is
+the run ``stride`` with ``+outstanding=2048``. Before its groups, port 7 opens
+all 512 connections with windows of four packets at the smallest stride whose
+ring covers 2,048 packets, which is stride 4. It grants at half rate with a
+fixed round trip until three windows a connection are granted, so that 2,048
+packets are outstanding, and then reads all windows back as in section Sample
+shares. The check ``ring_coverage`` fails the run when the port did not hold
+2,048 packets outstanding, when a connection got no sample, or when a share
+lies outside 0.30 to 2.10.
+
+Project checks
+~~~~~~~~~~~~~~
+
+The project's checks of release 1.x run on the derivative, with one more, the
+count of banned instances:
+
+================  =====================================================================
+Check             Holds
+================  =====================================================================
+flat timing       both modes at both corners across the hierarchy, with the crossing
+                  load by the scaled rules, to all flip-flops and the 160 SRAM clock
+                  pins
+cells             placed and routed cells of each level against its plan, SLVT share
+                  at most 32%
+IR sum            slice and top drops together within 2.5%
+scan shift        shift through all chains of both levels
+four-state run    control outputs of ``cce_top_512`` after its resets, from X
+banned count      banned instances of both levels, zero
+================  =====================================================================
+
+CI and sign-off
+~~~~~~~~~~~~~~~
+
+=================  ================================================================
+Where              What runs for the derivative
+=================  ================================================================
+CI                 lock, design, bench, coverage and mutants of both levels at 512,
+                   the slice through placement with its floorplan check
+                   and the equivalence of that netlist, and early sign-off of
+                   both levels
+``make signoff``   both levels to GDS, full sign-off of ``cce_slice_512`` and
+                   ``cce_top_512``, and the checks above
+=================  ================================================================
+
+The mutation check at 512 places the mutants of the slice in ``dut.u_slice0``
+of ``cce_top_512``, as at 256. Findings D3, D5, D7, D8, D10 and D11 are
+covered by the flow, the project checks and CI, not by the testbench. Which
+tool runs each step is given in ``tools/README.rst``.

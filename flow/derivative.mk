@@ -240,7 +240,7 @@ CLOCK_TRIAL_512 = build/checks/derivative/clock_trial
 clock-trial-512: cts-slice-512 cts-top-512
 	$(call stage,$(SLICE_512_BUILD)/clock_trial/$(SLICE_512).spef,$(SLICE_512_BUILD)/cts.odb $(SLICE_512_FILES) flow/trial_parasitics.tcl,$(SLICE_512_ENV) $(PNR) flow/trial_parasitics.tcl,$(SLICE_512_BUILD)/logs/trial_parasitics.log)
 	$(call stage,$(TOP_512_BUILD)/clock_trial/$(TOP_512).spef,$(TOP_512_BUILD)/cts.odb $(TOP_512_FILES) flow/trial_parasitics.tcl,$(TOP_512_ENV) $(PNR) flow/trial_parasitics.tcl,$(TOP_512_BUILD)/logs/trial_parasitics.log)
-	@$(SUBMAKE) check-flat-timing SLICE=$(SLICE_512) TOP=$(TOP_512) TOP_FUNC_SDC=$(TOP_FUNC_SDC) FLAT=$(CLOCK_TRIAL_512) FLAT_CROSSING=0 \
+	@$(SUBMAKE) check-flat-timing SLICE=$(SLICE_512) TOP=$(TOP_512) TOP_FUNC_SDC=$(TOP_FUNC_SDC) FLAT=$(CLOCK_TRIAL_512) FLAT_CROSSING=0 CROSSING_LOADS= \
 	  FLAT_SESSIONS="func:slow func:fast" PLATFORM_DIR=$(KIT_UPDATE) \
 	  SLICE_CHECK_NETLIST=$(SLICE_512_BUILD)/clock_trial/$(SLICE_512).v SLICE_CHECK_SPEF_SLOW=$(SLICE_512_BUILD)/clock_trial/$(SLICE_512).spef \
 	  SLICE_CHECK_SPEF_FAST=$(SLICE_512_BUILD)/clock_trial/$(SLICE_512).spef TOP_CHECK_NETLIST=$(TOP_512_BUILD)/clock_trial/$(TOP_512).v \
