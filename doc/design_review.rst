@@ -268,13 +268,16 @@ fixed in its design. Records are those of runs/. D2 and D3 are serious:
        slice tree reached 219 to 281 ps at the first placement (SS,
        placement estimates), past its 250 ps.
      - SLVT clock buffers above drive 1 in the slice tree (182 to 230 ps),
-       and a split derived at the first placement: 350 ps to the slice
-       clock pins with two root delay buffers, 240 ps in the slice, latest
-       sink below 590 ps, skew 60 ps.
-     - The flat clock trial of both levels (record 16): 519.9 to 541.8 ps
-       and 21.9 ps of skew at SS, 298.5 to 353.7 ps and 55.2 ps at FF, over
-       all 108,697 sinks. The routed figures follow in the first full pass
-       (record 18).
+       and a split derived at the first placement. Routed, the top's trunk
+       wove among the buses in the central channel (insertion 624 ps, skew
+       86 ps), so it runs on M6 and M7 alone with one root delay buffer in
+       place of two: 315 ps to the slice clock pins before the root delay,
+       240 ps in the slice, latest sink 591 ps routed.
+     - The flat clock trial of both levels at placement (record 16): 519.9
+       to 541.8 ps and 21.9 ps of skew at SS, 298.5 to 353.7 ps and 55.2 ps
+       at FF, over all 108,697 sinks. The routed figures are those of the
+       first full pass (record 18); skew at FF is still over its limit
+       there, and stands in the pending list.
 
 The other findings are minor:
 
@@ -309,8 +312,8 @@ The other findings are minor:
        instances.
      - The banned-instance count at both levels, zero expected.
    * - D8
-     - The state SRAMs' read address, driven in stage D, loads eight SRAMs
-       in two columns instead of four.
+     - The state SRAMs' read address, driven in stage D, loads eight SRAMs,
+       four in each column, instead of four.
      - None in the RTL. The path is timed at placement and watched in the
        full pass.
      - Placed setup of the slice -5.7 ps at SS, within 5% of the period

@@ -182,9 +182,10 @@ Kit                            late kit update by ECO              late kit upda
 The SRAM power rests on the same assumption of 5 mW a SRAM as release 1.x, and
 the IR-drop limits are those of release 1.x. The clock limits are also the
 same (600 ps of insertion delay and 100 ps of skew at the slow corner), but
-the split between the levels differs. The top's trunk takes two root delay
-buffers and 350 ps to the slice clock pins, and the slice's tree 240 ps
-(Sandfly-CCE specification, section Clock split).
+the split between the levels differs. The top's trunk runs on M6 and M7 with
+one root delay buffer and reaches the slice clock pins in about 350 ps, and
+the slice's tree takes 240 ps (Sandfly-CCE specification, section Clock
+split).
 
 A port with 512 connections fills the 512 entries of the ring at a window of
 one packet a connection. In step 2 of the typical start, set the stride from

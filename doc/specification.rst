@@ -789,6 +789,14 @@ SS      519.9 to 541.8 ps     534.9 ps   21.9 ps
 FF      298.5 to 353.7 ps                55.2 ps
 ======  ====================  =========  ========
 
+Routed with release 1.x's settings, the trunk and the H wove among the buses
+of the central channel on M2 to M5 and reached the slice clock pins 65 ps
+later than estimated, with 86 ps of skew at the slow corner and 118 ps at the
+fast one (runs/, record 16). The derivative's top therefore routes its clock
+on M6 and M7 alone, where the trunk runs straight, and stops the root delay
+40 ps earlier (one buffer in place of two), because even on M6 the routed
+trunk comes out about 40 ps slower than its estimate.
+
 The budget of the derivative is derived from these figures. Unlike that of
 release 1.0, its trunk budget includes the root delay.
 
@@ -796,7 +804,7 @@ release 1.0, its trunk budget includes the root delay.
 Budget at the slow corner                Release 1.x                 Derivative
 =======================================  ==========================  ==========================
 Top clock pin to slice clock pin         300 ps, root delay apart    350 ps with root delay
-                                                                     (285 ps without)
+                                                                     (315 ps routed without)
 Slice clock pin to every sink            250 ps                      240 ps
 Latest sink, planned                     550 ps                      below 590 ps
 Skew across the hierarchy, planned       80 ps                       60 ps
