@@ -271,3 +271,13 @@ signoff-slice-512: views-slice-512 power-sources-512
 # the slice's run has found a miss
 signoff-top-512: views-top-512 power-sources-512
 	signoff run signoff/$(TOP_512).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_512_FLAGS)
+
+# Draw the routed levels of the derivative
+.PHONY: picture-slice-512 picture-top-512
+picture-slice-512: final-slice-512
+	$(call stage,$(SLICE_512_BUILD)/layout.png,$(SLICE_512_BUILD)/final.def $(SLICE_512_CONFIG) $(SLICE_CONFIG) flow/picture.tcl,$(SLICE_512_ENV) DEF=$(SLICE_512_BUILD)/final.def PICTURE=$(SLICE_512_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(SLICE_512_BUILD)/logs/picture.log)
+	cp $(SLICE_512_BUILD)/layout.png runs/$(SLICE_512)_layout.png
+
+picture-top-512: final-top-512
+	$(call stage,$(TOP_512_BUILD)/layout.png,$(TOP_512_BUILD)/final.def $(TOP_512_CONFIG) $(TOP_CONFIG) flow/picture.tcl,$(TOP_512_ENV) DEF=$(TOP_512_BUILD)/final.def PICTURE=$(TOP_512_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(TOP_512_BUILD)/logs/picture.log)
+	cp $(TOP_512_BUILD)/layout.png runs/$(TOP_512)_layout.png
