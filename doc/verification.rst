@@ -615,13 +615,38 @@ figure ``bench_events_per_cycle`` at 512, whose goal is at least 1.0.
 
 The 512-connection stride run covers finding D2 of the design review. It is
 the run ``stride`` with ``+outstanding=2048``. Before its groups, port 7 opens
-all 512 connections with windows of four packets at the smallest stride whose
-ring covers 2,048 packets, which is stride 4. It grants at half rate with a
-fixed round trip until three windows a connection are granted, so that 2,048
-packets are outstanding, and then reads all windows back as in section Sample
-shares. The check ``ring_coverage`` fails the run when the port did not hold
-2,048 packets outstanding, when a connection got no sample, or when a share
-lies outside 0.30 to 2.10.
+all 512 connections at the smallest stride whose ring covers 2,048 packets,
+which is stride 4, each with a window of 3.0 + 1/65,536 packets, so that its
+headroom rounds up to four. It grants at half rate in strict rotation with a
+fixed round trip, so that 2,048 packets are outstanding, and counts each
+connection's samples while they are. The last window is then drained by one
+acknowledgment far from the sequence counter, which gives no sample, so that
+only samples taken with 2,048 packets outstanding count. The check
+``ring_coverage`` fails the run when the port never held 2,048 packets
+outstanding, when a connection got no sample, or when a share lies outside
+0.85 to 1.15 of the fair share. Port 7's stride groups then run as at 256
+connections. In the committed run every connection's share was 1.00 (1,024
+samples at 0.483 grants a cycle). Set to stride 1 in a scratch copy, the check
+failed on all 512 connections (``connection 0 got no samples in 8
+acknowledgments``); a first version without the drain had passed that input,
+because the last window's acknowledgments gave each connection one sample.
+
+At 512 connections ``connections`` also sends two repeated backlog events to
+each connection during its lone climb, tears one connection a port down while
+every window is full with its events interleaved among the others', and sets
+it up again, for mutants of the picker's pending, backlog and open updates.
+The twelve runs take 54 to 57 s of processor time together at 512 connections
+(23.7 s at 256), over the 40 s that keeps the netlist and mutant runs short,
+because the picker's loop over 512 connections makes every cycle about 1.8
+times slower and the connection sweeps twice as long.
+
+Open at 512: one control mutant survives at the top, a setup that does not
+clear the backlog bit of a connection that only the second setup of
+``connections`` would reach (slice 3, connection 353). Catching it needs a
+second setup of every connection of every port, about 8,200 more commands and
+20 s more of bench. Three branches cannot be reached when no connection is out
+of range (``cce_config_port.sv`` line 109 and two else arms in
+``cce_grant_picker.sv``), and coverage passes without them.
 
 Project checks
 ~~~~~~~~~~~~~~
