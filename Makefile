@@ -281,7 +281,7 @@ power-sources: pdn-top
 CI_OUT = build/ci
 CI_STEPS = ci-kit-update ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early \
   ci-top-early ci-slice-eco2-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
-  ci-512-slice-equivalence ci-512-slice-early ci-512-top-early
+  ci-512-slice-equivalence ci-512-slice-early ci-512-top-early ci-512-top-place
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
@@ -317,8 +317,8 @@ ci-top-early: synth-top
 ci-slice-eco2-synthesis: equiv-synth-slice-eco2
 
 # The 512-connection derivative: bench, coverage and mutants of both levels, the slice
-# through placement held to its floorplan and proved equal to the RTL, and the early
-# sign-off of both levels
+# through placement held to its floorplan and proved equal to the RTL, the early
+# sign-off of both levels, and the top through placement held to its floorplan
 ci-512-slice-function: derivative-sources
 	signoff run signoff/cce_slice_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_JOBS)
 
@@ -334,6 +334,9 @@ ci-512-slice-early: place-slice-512
 
 ci-512-top-early: synth-top-512
 	signoff run signoff/cce_top_512.toml --early $(TOP_512_NETLIST) --out $(CI_OUT)/top_512_early -j $(THREADS)
+
+# The derivative's top through placement, held to its floorplan and scan targets
+ci-512-top-place: place-top-512 check-top-512 test-check-top-512
 
 .PHONY: print-ci-steps
 print-ci-steps:

@@ -281,3 +281,22 @@ picture-slice-512: final-slice-512
 picture-top-512: final-top-512
 	$(call stage,$(TOP_512_BUILD)/layout.png,$(TOP_512_BUILD)/final.def $(TOP_512_CONFIG) $(TOP_CONFIG) flow/picture.tcl,$(TOP_512_ENV) DEF=$(TOP_512_BUILD)/final.def PICTURE=$(TOP_512_BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl,$(TOP_512_BUILD)/logs/picture.log)
 	cp $(TOP_512_BUILD)/layout.png runs/$(TOP_512)_layout.png
+
+# Hold the placed top to its floorplan and scan targets
+.PHONY: check-top-512
+check-top-512: place-top-512
+	$(TOP_512_ENV) DEF=$(TOP_512_BUILD)/placed.def $(PNR) flow/top_check_floorplan.tcl
+
+# The top's check must fail on a layout with a port pin moved to the far edge
+.PHONY: test-check-top-512
+test-check-top-512: place-top-512
+	@mkdir -p $(TOP_512_BUILD)/tests
+	@python3 tests/cases/move_pin.py $(TOP_512_BUILD)/placed.def $(TOP_512_BUILD)/tests/pin_moved.def ev0_ready
+	@if $(TOP_512_ENV) DEF=$(TOP_512_BUILD)/tests/pin_moved.def $(PNR) flow/top_check_floorplan.tcl \
+	    > $(TOP_512_BUILD)/tests/pin_moved.log 2>&1; then \
+	  echo "FAIL: the top's floorplan check passed a moved pin"; exit 1; \
+	elif grep -q "FAIL pin ev0_ready" $(TOP_512_BUILD)/tests/pin_moved.log; then \
+	  echo "PASS: the top's floorplan check caught the moved pin"; \
+	else \
+	  tail -5 $(TOP_512_BUILD)/tests/pin_moved.log; echo "FAIL: the top's floorplan check failed for another reason"; exit 1; \
+	fi

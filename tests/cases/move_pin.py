@@ -10,7 +10,7 @@ source, target, pin = sys.argv[1:4]
 text = open(source).read()
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
 bottom, top = int(die[2]), int(die[4])
-pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
+pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)")
 found = pattern.search(text)
 if not found:
     sys.exit(f"no placed pin {pin} in {source}")
