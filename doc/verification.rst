@@ -676,8 +676,9 @@ Where              What runs for the derivative
 =================  ================================================================
 CI                 lock, design, bench, coverage and mutants of both levels at 512,
                    the slice through placement with its floorplan check
-                   and the equivalence of that netlist, and early sign-off of
-                   both levels
+                   and the equivalence of that netlist, early sign-off of
+                   both levels, and the top through placement with its
+                   floorplan check
 ``make signoff``   both levels to GDS, full sign-off of ``cce_slice_512`` and
                    ``cce_top_512``, and the checks above
 =================  ================================================================

@@ -2,9 +2,9 @@ Derivative: first full pass
 ===========================
 
 Both levels of the derivative were routed to GDS with no router marker, and
-each went through a whole ``signoff run``, both modes at every corner, on the
-main checkout (runs 42 and 44). The project's own checks ran on the same
-layouts.
+each went through a whole ``signoff run``, both modes at every corner, first on
+the main checkout (runs 42 and 44), then in ``make signoff`` from a clean
+checkout (runs 48 and 49). The project's own checks ran on the same layouts.
 
 Slice
 -----
@@ -80,3 +80,51 @@ routed extraction. The other parts of the project's checks passed on these
 layouts: cells (slice placed at 54.5%, SLVT 4.0% and 25.7% routed), scan
 shift through all seven chains, the four-state run of ``cce_top_512`` and the
 banned-instance count (zero at both levels).
+
+Clean checkout
+--------------
+
+Commit 61df371 was cloned into an empty folder beside the lock folder and
+built and signed off in one command::
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+It rebuilt every layout, release 1.0's with the stage sums of release 1.0 (68
+of 72 stage sums equal to those of the main checkout's builds; the four that
+differ are the top's three GDS merges, whose inputs hold a slice's
+time-stamped GDS, and one picture), and every DEF byte for byte equal to the
+main checkout's, the derivative's included. Release 1.1 signed off again::
+
+    SIGNOFF PASS cce_slice_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cce_top_eco2: 32 passed; not applicable: antenna, faults
+    own checks of the release 1.1 layouts: every part passed
+
+The derivative's slice followed, with the finished bench (run 48)::
+
+    SIGNOFF OPEN cce_slice_512 (not signed off): 28 passed; open: record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    lines 100%, branches 97.7%, mutants 30 of 30 and 18 of 20 control
+    setup +73.4 ps (SS), hold +12.0 ps (FF), IR drop 0.531%, power 60.9 mW
+
+The top followed (run 49)::
+
+    SIGNOFF OPEN cce_top_512 (not signed off): 28 passed; open: levels, record;
+      not applicable: frozen, antenna, rebuilt, faults
+    setup +144.7 ps (SS), hold +17.2 ps (FF), power 493.24 mW with each slice at
+      its own run's 60.9 mW, IR drop VDD 1.609% and VSS 1.686% against 1.9%
+
+``levels`` is open because the slice's own run is open (its ``record``). The
+equivalence proofs of both derivative levels passed beside the chain. The run
+then went on to the derivative's own checks; those were run instead on the
+main checkout, whose layouts are byte for byte the same, with the IR sum taken
+from runs 48 and 49::
+
+    VDD: slice 0.410% + top 1.609% = 2.019% (limit 2.5%)
+    VSS: slice 0.531% + top 1.686% = 2.217% (limit 2.5%)
+    flat timing: a part failed        (FF skew and scan_out hold, above)
+    cells, scan shift, four-state run, banned instances: every part passed
+    self-test of the derivative's checks: every part passed
+
+Release 1.1's sign-off took 1 h 25 min of the run at ``SIGNOFF_JOBS=12``, and
+the two derivative runs another 1 h 35 min, with a CI run beside them for the
+first 72 minutes.

@@ -34,7 +34,7 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 22   both   release, own checks, ECO   db6aa1b   +51.9   0    +13.0   n/a        n/a    n/a         12
 23   both   sample spacing, N to 512   db1695f   n/a     n/a  n/a     n/a        n/a    n/a         13
 24   both   stride run, 1.0 RTL, FAIL  068ce5c   n/a     n/a  n/a     n/a        n/a    n/a         13
-25   slice  fix ECO, effort high, miss none      -6.6    n/a  +13.4   n/a        0      n/a         14
+25   slice  fix ECO, high effort       none      -6.6    n/a  +13.4   n/a        0      n/a         14
 26   slice  fix ECO, short period      none      +2.6    n/a  +13.4   n/a        0      n/a         14
 27   slice  fix ECO, routed            fa95b4a   +8.7    0    +13.3   n/a        0      7,536       14
 28   slice  fix ECO, sign-off PASS     0424db3   +35.0   0    +12.9   0          0      7,536       14
@@ -42,6 +42,23 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 30   slice  release 1.1, PASS          98d3563   +35.0   0    +12.9   0          0      7,536       15
 31   top    release 1.1, PASS          98d3563   +60.9   0    +18.0   0          0      4,150       15
 32   both   release 1.1, own checks    98d3563   +29.9   0    +12.9   n/a        n/a    n/a         15
+33   slice  512: first synthesis       c6ae041   -192.5  n/a  n/a     n/a        n/a    12,642      17
+34   top    512: first synthesis       c6ae041   -84.8   n/a  n/a     n/a        n/a    n/a         17
+35   slice  512: route, failed         none      +28.2   0    n/a     0          7      n/a         17
+36   slice  512: halo 2.16, failed     none      n/a     n/a  n/a     0          5      n/a         17
+37   slice  512: SRAMs obstructed      c6ae041   +71.4   0    +12.6   0          0      n/a         17
+38   both   512: flat clock trial      none      +51.2   0    +1.3    n/a        n/a    n/a         16
+39   top    512: routed, 1.x clock     none      +63.5   0    +18.0   0          0      n/a         16
+40   top    512: three clock trials    none      n/a     n/a  n/a     0          0      n/a         16
+41   top    512: clock on M6, M7       c6ae041   +26.5   0    +18.1   0          0      n/a         16
+42   slice  512: sign-off, first       c6ae041   +73.4   0    +12.0   0          0      11,715      18
+43   both   512: fill without SLVT x1  1e9eb27   +144.6  0    +17.3   0          0      n/a         18
+44   top    512: sign-off, first       1e9eb27   +144.7  0    +17.2   0          0      4,386       18
+45   both   512: flat check            1e9eb27   +73.4   0    -44.1   n/a        n/a    n/a         18
+46   slice  release 1.1, PASS again    61df371   +35.0   0    +12.9   0          0      7,536       18
+47   top    release 1.1, PASS again    61df371   +60.9   0    +18.0   0          0      4,150       18
+48   slice  512: clean sign-off OPEN   61df371   +73.4   0    +12.0   0          0      11,715      18
+49   top    512: clean sign-off OPEN   61df371   +144.7  0    +17.2   0          0      4,386       18
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -60,6 +77,18 @@ only its ``frozen`` check, whose start equalled the final layout, and the
 table was then changed (record 14). Runs 30 to 32 are release 1.1's
 ``make signoff`` with the release bars from a clean checkout; run 32 gives
 the flat check's figures.
+
+Runs 33 to 48 are the 512-connection derivative's first pass. Runs 35, 36
+and 38 to 40 were laid from settings that were not kept (the flat clock trial
+of run 38 from the first top settings), and their figures are the flow's.
+Run 35's slack is at placement. Runs 42 and 44 are whole sign-off runs on the
+main checkout: run 42's bench was then still changing for 512 connections,
+so its function checks failed, and it read the slice of run 37, whose fill
+still held SLVT DECAPx1. Run 43 gives the flow's figures of the top. Run 45
+is the flat check of run 43's layouts; its hold is at FF. Runs 46 to 49 are
+one ``make signoff`` with the release bars on release 1.1 from a clean
+checkout of commit 61df371, whose layouts equal those of runs 18 to 21, 43 and
+the main checkout byte for byte.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
