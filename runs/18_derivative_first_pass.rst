@@ -115,15 +115,24 @@ The top followed (run 49)::
 
 ``levels`` is open because the slice's own run is open (its ``record``). The
 equivalence proofs of both derivative levels passed beside the chain. The run
-then went on to the derivative's own checks; those were run instead on the
-main checkout, whose layouts are byte for byte the same, with the IR sum taken
-from runs 48 and 49::
+then went on to the derivative's own checks, on sign-off's layouts and
+parasitics::
 
+    func, slow: setup WNS 85.3 ps, hold WNS 39.6 ps, insertion mean 531.8 ps, skew 61.9 ps
+    func, fast: hold WNS -44.7 ps, skew 109.0 ps
+    FAIL skew 109.0 ps over the limit of 100 ps
     VDD: slice 0.410% + top 1.609% = 2.019% (limit 2.5%)
     VSS: slice 0.531% + top 1.686% = 2.217% (limit 2.5%)
-    flat timing: a part failed        (FF skew and scan_out hold, above)
     cells, scan shift, four-state run, banned instances: every part passed
-    self-test of the derivative's checks: every part passed
+    own checks of the 512-connection derivative: a part failed
+
+The flat check's miss is the one above, on sign-off's parasitics, and stands
+in the pending list with these figures. The self-test of the derivative's
+checks passed. The whole run took 3 h 6 min (11,170 s) and ended::
+
+    make signoff: a part failed
+
+the derivative's flat check being the only part that failed.
 
 Release 1.1's sign-off took 1 h 25 min of the run at ``SIGNOFF_JOBS=12``, and
 the two derivative runs another 1 h 35 min, with a CI run beside them for the
