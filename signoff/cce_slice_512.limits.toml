@@ -26,3 +26,9 @@ uncertainty_ns = [0.010, 0.040]
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.0
+
+# The outline of the RTL freeze's first full pass, 141.102 x 189.810 um at 54% placed
+# utilization, aspect 1.35: later layouts keep it or come in smaller
+[[goal]]
+figure = "die_area_um2"
+max = 26783

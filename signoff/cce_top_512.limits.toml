@@ -57,3 +57,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.0
+
+# The outline of the RTL freeze's first full pass, 634.446 x 409.860 um: two rows of four
+# slices with channels under 12 um and the top's own column on the west edge
+[[goal]]
+figure = "die_area_um2"
+max = 260035
