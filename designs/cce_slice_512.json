@@ -64,7 +64,8 @@
       "+test=connections",
       "+test=profiles",
       "+test=reconnect",
-      "+test=stride +outstanding=2048"
+      "+test=stride +outstanding=2048",
+      "+test=ring_edge"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",

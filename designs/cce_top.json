@@ -76,7 +76,8 @@
       "+test=connections",
       "+test=profiles",
       "+test=reconnect",
-      "+test=stride"
+      "+test=stride",
+      "+test=ring_edge"
     ],
     "timescale": "1ns/1ps"
   },

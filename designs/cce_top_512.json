@@ -76,7 +76,8 @@
       "+test=connections",
       "+test=profiles",
       "+test=reconnect",
-      "+test=stride +outstanding=2048"
+      "+test=stride +outstanding=2048",
+      "+test=ring_edge"
     ],
     "timescale": "1ns/1ps",
     "defines": {
