@@ -164,7 +164,8 @@ Second reading
        acknowledgment is older than the last 512 grants, so no sample is ever
        taken and no window is cut.
      - A per-port sample stride of 2^k (k up to 3): one sequence in each group
-       of 2^k is stamped (chosen as in D1 since release 1.1), and the ring
+       of 2^k is stamped (chosen as in D1 in release 1.1 and as in D5 since
+       release 1.2), and the ring
        covers 512 x 2^k outstanding packets. Acknowledgments without a sample are counted, so software can
        see that the stride is too small.
      - ``test=cases``: 1,024 outstanding, no samples at stride 1, samples and
@@ -207,8 +208,8 @@ Release 1.1
 The plan of the 512-connection derivative was reviewed after release 1.0 in
 the same way, from the requirements, the plan, the locked limits and the
 released design's figures. One finding is a fault of release 1.0 itself and
-is fixed by release 1.1. The derivative's other findings are in the next
-section.
+is fixed by release 1.1. The derivative's other findings are in section
+512-connection derivative.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,8 @@ section.
      - The sampled sequence of each group of 2^k is the one whose k-bit
        digits XOR to zero, the same on send and acknowledgment, with no new
        state (Sandfly-CCE specification, section Ring entry). Made as a
-       functional ECO on the late kit update's layouts.
+       functional ECO on the late kit update's layouts. Release 1.2 takes
+       the XOR over the low 9 + k bits only (D5).
      - ``test=stride``, which fails on release 1.0's RTL (run 24); the ECO's
        equivalence proof and sign-off of ``cce_slice_eco2`` and
        ``cce_top_eco2``.
@@ -236,6 +238,77 @@ section.
        derivative's two limits files.
      - The whole lock is copied, the derivative's limits included.
      - ``signoff lock`` in CI.
+
+Release 1.2
+-----------
+
+Release 1.1's sampling rule lets an acknowledgment pass the range check after
+its ring slot was rewritten. The fault came to light while the derivative's
+stride run was written. It was reviewed from the specification's section Ring
+entry, the stage-D logic and the bench, and each candidate fix was checked by
+enumeration. D5 is serious and is fixed by release 1.2. D5a and D5b are faults
+of the first candidate fix, which was not adopted, and D5c is a gap of the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D5
+     - The sampled sequences of groups g and g + 512 share a slot, but their
+       low digits differ, so they lie up to 2^k - 1 closer than 512 x 2^k
+       (down to 1,023, 2,045 and 4,089 at strides 2, 4 and 8) in a third of
+       the groups
+       at stride 2 and nearly half at strides 4 and 8. At stride 2, sequences
+       3 and 1,026 share slot 1. With 1,026 the last grant, an acknowledgment
+       of 3 has age 1,023, passes the range check and reads the entry of
+       1,026, and so do 8,387,591 and 6 across the wrap. When the same
+       connection sent the later packet, the round trip reads short, the
+       window grows on a false low delay and the sample clears the pending
+       cut. Only a port near the top of its stride's coverage is exposed
+       (1,024 outstanding at stride 2, 2,046 to 2,048 at stride 4, 4,090 to
+       4,096 at stride 8). Stride 1 is not affected.
+     - A sequence is sampled when the k-bit digits of its low 9 + k bits XOR
+       to zero. The sampled place of a group then depends on its slot bits
+       alone, each slot is rewritten exactly 512 x 2^k sequences later, also
+       across the wrap, and the range check, unchanged, is exact
+       (Sandfly-CCE specification, section Ring entry).
+     - ``test=ring_edge``, which fails on release 1.1's RTL (runs/, record
+       19, Ring range fault). The rewrite distance of every slot under each
+       release's rule in ``make sample-spacing``, which fails when it judges
+       release 1.1's rule.
+   * - D5a
+     - The first candidate fix, a group compare in the range check that
+       samples only while group g + 512 has not begun, drops a group's
+       sequences by their place in the group. At the top of the range only
+       the first place passes, so when the number of connections in turn is
+       a multiple of 2^k the connections at the other places starve again.
+       512 windows of 4 at stride 4, every acknowledgment at age 2,047,
+       leave 384 of 512 connections without a sample.
+     - Not adopted.
+     - The top-of-range share case of ``test=ring_edge``, which release 1.2
+       must pass.
+   * - D5b
+     - The same group compare accepts a sampled sequence that was never
+       granted. At stride 8 with 4,112 the last grant, an acknowledgment of
+       4,115 reads the entry of sequence 18.
+     - Not adopted. Release 1.2 keeps the range check of release 1.1.
+     - The cases of ``test=ring_edge`` with ages just under and past
+       512 x 2^k.
+   * - D5c
+     - The bench could not show D5. Its model keeps a ring under the same
+       rule as the RTL, the runs leave grants owed so that ages stay near
+       1,013 and 2,041, and the window increase does not depend on the round
+       trip.
+     - A directed run with ages set exactly and a target delay below every
+       true round trip, so that a false short sample skips a cut or clears
+       the pending cut. Its scoreboard judges every sample by its own record
+       of that sequence's send time.
+     - ``test=ring_edge`` (Sandfly-CCE verification, section Ring range).
 
 512-connection derivative
 -------------------------
@@ -289,13 +362,13 @@ The other findings are minor:
      - Failing case
      - Fix
      - Covered by
-   * - D5
+   * - D6
      - Ten SRAMs a slice make 80, with 160 SRAM clock pins on the
        typical-only view of the SRAM, against 96 in R18.
      - SRAM clock pins budgeted as sinks of the slice tree, as in R18.
      - The flat clock trial, 20 of them among the 13,001 sinks of each slice
        (record 16), and the flat timing check.
-   * - D6
+   * - D7
      - The cases that release 1.x drops or refuses as out of range
        (connections 256, 300 and 511) are valid at 512, and the range
        checks of the bench would fail on a correct derivative.
@@ -303,7 +376,7 @@ The other findings are minor:
        uses those connections as valid ones, and connection 511 is set up,
        carries traffic and is torn down.
      - All runs at 512 (Sandfly-CCE verification, section Runs at 512).
-   * - D7
+   * - D8
      - The derivative is built on the updated kit from its first synthesis
        and has no kit ECO. The compare of release 1.x, which finds banned
        cells after the ECO, has no ECO to check.
@@ -311,27 +384,27 @@ The other findings are minor:
        extract with the scaled rules, and a project check that counts banned
        instances.
      - The banned-instance count at both levels, zero expected.
-   * - D8
+   * - D9
      - The state SRAMs' read address, driven in stage D, loads eight SRAMs,
        four in each column, instead of four.
      - None in the RTL. The path is timed at placement and watched in the
        full pass.
      - Placed setup of the slice -5.7 ps at SS, within 5% of the period
        (record 17), and the first full pass (record 18).
-   * - D9
+   * - D10
      - The picker fields change 8 or 9 cycles after an acknowledgment is
        accepted, and a grant follows three cycles later. A register added
        for the wider picker would break the 12-cycle bound.
      - 32 groups of 16 in the same two stages, no register added.
      - The 12-cycle assertion of the bench at 512, also on connection 511
        in the last group of the picker (``test=config``).
-   * - D10
+   * - D11
      - The number of scan chains is that of release 1.0, four a slice, and
        each slice chain grows to about 3,243 flip-flops.
      - Chains balanced within one flip-flop.
      - Chains of 3,242 to 3,243 flip-flops at placement (record 17), and the
        scan shift check.
-   * - D11
+   * - D12
      - CI adds both levels of the derivative to the checks of release 1.1,
        and its time grows with them.
      - CI runs the function checks of both levels, the placement of the

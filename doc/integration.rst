@@ -151,6 +151,16 @@ with the new slice models. For software, the only change is which sequence
 of each stride group gives a delay sample (Sandfly-CCE interface, section
 Slice ports).
 
+Release 1.2 changes the sampling rule again (finding D5 of the design
+review), in the slice's stage D. Under release 1.1's rule a port near the top
+of its stride's coverage (1,024 packets outstanding at stride 2, 2,046 to
+2,048 at stride 4, 4,090 to 4,096 at stride 8) could take a round trip from a
+later packet of the same connection, which reads short. For software, again
+only the sampled sequence of each stride group changes. The stride table, the
+stride-change rule and the counters stay as they are, and the range check is
+now exact up to 512 x 2^k packets outstanding (Sandfly-CCE specification,
+section Ring entry).
+
 The design holds no spare cells, so no ECO of it can be metal-only: a change
 of logic adds cells on the base layers, and the masks of every layer that
 the new cells and their wires reach change with it.

@@ -101,12 +101,13 @@ Beat  Contents
 ====  ===============================================================================
 
 Port control sets the port's sample stride 2^k. At stride 2^k one sequence in
-each group of 2^k consecutive sequences is sampled: the one whose k-bit
-digits XOR to zero (Sandfly-CCE specification, section Ring entry). An
-acknowledgment of any other sequence counts in ``stat_events`` bit 2. Every
-connection of a port, however many are granted in turn, therefore has about
-one acknowledgment in 2^k sampled, and counter 2 of a port runs at about
-(2^k - 1)/2^k of counter 1 when every entry is still in the ring.
+each group of 2^k consecutive sequences is sampled: the one whose low 9 + k
+bits, taken as k-bit digits, XOR to zero (Sandfly-CCE specification, section
+Ring entry). An acknowledgment of any other sequence counts in ``stat_events``
+bit 2. With up to 512 connections granted in turn, every 512 x 2^k
+consecutive packets of a connection hold exactly 512 sampled ones, and
+counter 2 of a port runs at about (2^k - 1)/2^k of counter 1 when every entry
+is still in the ring.
 
 Beats 0 to 4 give the state after the command (for a refused command, the
 state as it stands). For profile write and port control, and for a refused

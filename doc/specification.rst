@@ -100,40 +100,33 @@ A ring entry is 32 bits: the connection in bits 31:23 and the stamp, the
 time base when the send was in stage D, in bits 22:0. The ring holds 512
 entries, two to a 64-bit word of the two ring SRAMs. Entry ``slot`` lies in
 ring SRAM ``slot[8]``, word ``slot[7:1]``, bits 31:0 for ``slot[0]`` = 0 and
-bits 63:32 otherwise. After reset every entry holds connection 511 and
-stamp 0.
-
-Note that connection 511 is never valid in release 1.x, but is valid in the
-512-connection derivative. The reset value still gives no false sample there.
-A sample is taken only when the sequence lies among the last 512 x 2^k
-granted, and with the send reported before its acknowledgment, as the
-scheduler must, the entry at that slot was then written by that sequence's
-send. The reset value can therefore match only an acknowledgment of
-connection 511 with no send before it, which is a fault of the scheduler.
+bits 63:32 otherwise.
 
 Each port has a sample stride of 2^k packets (k = 0 to 3, set by the port
 control command, 0 after reset). The sequences fall into groups of 2^k that
-share ``s >> k``, and one sequence of each group is sampled. Split the 23-bit
-sequence into k-bit digits, ``s[k-1:0]``, ``s[2k-1:k]`` and so on, the last
-digit holding the bits that remain above a multiple of k, zero-extended. A
-sequence is sampled when the XOR of all its digits is zero. The sampled
-sequence of a group is therefore the one whose low digit equals the XOR of
-the group's higher digits, a fixed function of ``s >> k``. With k = 0 every
-sequence is sampled, and with k = 1 the sequences of even parity are.
+share ``s >> k``, and a group's slot is ``(s >> k) mod 512``, which is
+``s[8+k:k]``. One sequence of each group is sampled. Split the low 9 + k bits
+of the sequence into k-bit digits from bit 0 up, the last one zero-extended
+when k does not divide 9 + k. A sequence is sampled when the XOR of these
+digits is zero:
 
 =====  ===================================================================
 k      Sampled when
 =====  ===================================================================
 0      always
-1      ``^s == 0``
-2      ``s[1:0] ^ s[3:2] ^ ... ^ s[21:20] ^ {1'b0, s[22]} == 0``
-3      ``s[2:0] ^ s[5:3] ^ ... ^ s[20:18] ^ {1'b0, s[22:21]} == 0``
+1      ``^s[9:0] == 0``
+2      ``s[1:0] ^ s[3:2] ^ s[5:4] ^ s[7:6] ^ s[9:8] ^ {1'b0, s[10]} == 0``
+3      ``s[2:0] ^ s[5:3] ^ s[8:6] ^ s[11:9] == 0``
 =====  ===================================================================
 
+The low digit ``s[k-1:0]`` of the sampled sequence of a group is therefore
+the XOR of the digits of the slot bits, and the bits above ``s[8+k]`` play
+no part. With k = 1 the sequences whose low ten bits have even parity are
+sampled.
+
 A send of a sampled sequence ``s`` writes its entry at slot
-``(s >> k) mod 512``, and other sends write nothing. The ring therefore covers
-512 x 2^k sequences. An acknowledgment of sequence ``s`` gives a delay sample
-when all of the following hold:
+``(s >> k) mod 512``, and other sends write nothing. An acknowledgment of
+sequence ``s`` gives a delay sample when all of the following hold:
 
 * ``s`` is sampled,
 * the entry at slot ``(s >> k) mod 512`` holds the acknowledgment's connection,
@@ -141,52 +134,135 @@ when all of the following hold:
   slice's sequence counter (the sequence of the next grant) while the
   acknowledgment is in stage D.
 
+The sample is the round trip ``rtt = (now - stamp) mod 2^23``, where ``now``
+is the time base while the acknowledgment is in stage D. Round trips up to
+2^23 cycles (10.5 ms) are measured exactly.
+
 The last condition says that ``s`` is among the last 512 x 2^k sequences
-granted. Because a slot is only rewritten by the send of a sequence 512 x 2^k
-later, which can only be sent after it is granted, a sample is never taken
-from an entry that another packet overwrote. The sample is the round trip
-``rtt = (now - stamp) mod 2^23``, where ``now`` is the time base while the
-acknowledgment is in stage D. Round trips up to 2^23 cycles (10.5 ms) are
-measured exactly. With stride 1 a port covers 512 outstanding packets, which
-is a round trip of 1.31 us at line rate. A port that keeps more packets
-outstanding must raise its stride, or it gets no samples at all, which shows
-as a rising count of acknowledgments without a sample. With stride 2^k only
-one sequence in 2^k is sampled and the window grows 2^k times more slowly,
-so such a port should use profiles with a step 2^k times larger. Change the
-stride only while the port has no packets outstanding, because entries
-written under the old stride are read at other slots under the new one.
+granted. Groups g and g + 512 have the same slot bits, so their sampled
+sequences have the same low digit and lie exactly 512 x 2^k apart. A slot is
+therefore only rewritten by the send of a sequence 512 x 2^k later, which
+can only be sent after it is granted, and by then the older sequence has left
+the range. A sample is never taken from an entry that another packet
+overwrote, and every acknowledgment in range whose own send wrote the entry
+gets its sample. The wrap of the counter changes nothing, because 2^23 is a
+multiple of 512 x 2^k. The sampled sequences of a slot step by exactly
+512 x 2^k modulo 2^23 (at stride 2, slot 1 is written by 8,387,587 and next
+by 3).
+
+The ring therefore covers 512 x 2^k sequences. With stride 1 a port covers
+512 outstanding packets, which is a round trip of 1.31 us at line rate. A port
+that keeps more packets outstanding must raise its stride, or it gets no
+samples at all, which shows as a rising count of acknowledgments without a
+sample. With stride 2^k only one sequence in 2^k is sampled and the window
+grows 2^k times more slowly, so such a port should use profiles with a step
+2^k times larger.
+
+Round robin
+^^^^^^^^^^^
 
 The sampled place must move from group to group, because the transmit
 scheduler grants connections in turn. With N connections granted in turn,
-connection c gets the sequences c, c + N, c + 2N and so on (mod 2^23). Release
-1.0 sampled the sequences whose low k bits are zero. When N is a multiple of
-2^k, every sequence of a connection then has the same low digit, so only the
-connections whose low digit is zero were ever sampled (at stride 2 with 64
-connections, 32 of them never). With the XOR rule no count N starves a
-connection. Write N = 2^a x m with m odd. Over one cycle of the counter
-(2^(23-a) grants to each connection), connection c gets every sequence
-``s`` with ``s mod 2^a = c mod 2^a`` exactly once, because m is invertible
-modulo 2^(23-a). If a full digit lies above bit a, which holds for every N
-below 2^19 and so for every connection count that the slice accepts, that
-digit takes each of its 2^k values equally often while the other bits are
-held, and exactly one of those values makes the XOR zero. Each connection is
-therefore sampled on exactly one sequence in 2^k over that cycle, whatever N
-is. Over shorter spans the share varies with N. One pass of the counter
-(2^23 grants, 10.5 ms at line rate), for every N from 1 to 512, gives these
-figures (``scripts/sample_spacing.py``, run 23 of the run table):
+connection c gets the sequences c, c + N, c + 2N and so on (mod 2^23). Write
+N = 2^a x m with m odd, so that a is at most 9 for every N up to 512. The
+rule reads only ``s mod 2^(9+k)``. Over any 2^(9+k) consecutive packets of
+the connection, ``(c + jN) mod 2^(9+k)`` keeps the low a bits of c, and its
+bits a to 8 + k take every value 2^a times, because m is invertible modulo
+2^(9+k-a). These free bits are at least k adjacent bits, which reach every
+bit of the digit XOR, so the XOR takes each of its 2^k values equally often.
+Every 512 x 2^k consecutive packets of a connection thus hold exactly 512
+sampled ones, for any N up to 512 and across the wrap of the counter. No
+count of connections starves one of them.
+
+Within such a span the samples of a connection bunch in a pattern that
+depends on N. One pass of the counter (2^23 grants, 10.5 ms at line rate),
+for every N from 1 to 512, gives the figures below.
+``scripts/sample_spacing.py`` computes them and writes them, with those of
+releases 1.0 and 1.1 and the distance at which each slot is rewritten, into
+``runs/sample_spacing.txt`` (``make sample-spacing``). A run is counted in packets of one connection, from one
+sampled packet to the next. The share is the connection's sampled packets
+over its packets in the pass, times 2^k. It stays below 1.0 only because a
+pass holds the integer part of 2^23 / N packets of each connection, which is
+not a whole number of the spans above.
 
 ======  ===================================  =====================================
 Stride  Longest run without a sample         Lowest share of a connection, x 2^k
 ======  ===================================  =====================================
-2       513 packets (N = 511)                0.80 (N = 384)
-4       519 packets (N = 511)                0.59 (N = 480)
-8       2,086 packets (N = 511)              0.37 (N = 288)
+2       33 packets (N = 31)                  0.996 (N = 445)
+4       67 packets (N = 63)                  0.990 (N = 387)
+8       123 packets (N = 189)                0.980 (N = 359)
 ======  ===================================  =====================================
 
-Release 1.0's rule leaves a connection without samples for every even N at
-each of these strides. The new rule adds no state: the send and the
-acknowledgment compute it from their own sequence in stage D, and the slot,
-the ring and the stride-change rule are those of release 1.0.
+Release 1.1's rule gave runs of up to 513, 519 and 2,086 packets and shares
+down to 0.80, 0.59 and 0.37 on the same pass.
+
+Order of ring accesses
+^^^^^^^^^^^^^^^^^^^^^^
+
+Events enter stage D one at a time, and the ring behaves as if each send wrote
+its entry in its own stage D (section Pipeline). An acknowledgment therefore
+reads the entries of all sends that were in stage D before it, one cycle or
+many before, and of none that follow it, even in the next cycle. A later send
+writes the SRAM in its stage P1, after the acknowledgment's read, and the
+forwarding takes entries only from sends ahead of the acknowledgment. Take
+the send of the sequence 512 x 2^k after ``s``. When it reaches stage D before
+the acknowledgment of ``s``, its grant has already advanced the counter, so
+the acknowledgment finds ``s`` out of range and takes no sample. When it
+follows the acknowledgment, the acknowledgment reads the entry of ``s``. No
+order of the two, in the same or adjacent cycles, gives a false sample.
+
+Stride change
+^^^^^^^^^^^^^
+
+Change the stride only while the port has no packets outstanding, because
+entries written under the old stride are read at other slots under the new
+one. Port control takes effect in the cycle after the slice receives it,
+unordered with events in the pipeline, so an acknowledgment still queued in
+the slice counts as outstanding. Entries written under the old stride stay in
+the ring until sends under the new stride reach their slots. After a change
+made this way no acknowledgment reads them, because every later
+acknowledgment is of a packet sent under the new stride, whose own send wrote
+the slot that it reads. An acknowledgment of a packet stamped under the old
+stride and judged under the new one reads another slot, and its sample is
+undefined.
+
+Reset value
+^^^^^^^^^^^
+
+After reset every entry holds connection 511 and stamp 0. Note that
+connection 511 is never valid in release 1.x, but is valid in the
+512-connection derivative. The reset value still gives no false sample there.
+A sample is taken only when the sequence lies among the last 512 x 2^k
+granted, and with the send reported before its acknowledgment, as the
+scheduler must, the entry at that slot was then written by that sequence's
+send. The reset value can therefore match only an acknowledgment of
+connection 511 with no send before it, which is a fault of the scheduler.
+
+Earlier rules
+^^^^^^^^^^^^^
+
+Release 1.0 sampled the sequences whose low k bits are zero. Its slots were
+rewritten exactly 512 x 2^k later too, but when N is a multiple of 2^k every
+sequence of a connection has the same low digit, so only the connections
+whose low digit is zero were ever sampled (at stride 2 with 64 connections,
+32 of them never). Release 1.1 took the XOR over all digits of the 23-bit
+sequence. That samples every connection, but the low digit of a group's
+sampled sequence then depends on bits above the slot, and the sampled
+sequences of groups g and g + 512 lie up to 2^k - 1 closer than 512 x 2^k
+(the closest 1,023, 2,045 and 4,089 apart). That is the case for a third of the
+groups at stride 2 and nearly half at strides 4 and 8. A port near the top of
+its coverage (1,024 packets outstanding at stride 2, 2,046 to 2,048 at stride
+4, 4,090 to 4,096 at stride 8) could then pass the range check on a rewritten
+slot. At stride 2, sequences 3 and 1,026 share slot 1, and an acknowledgment
+of 3 with 1,026 the last grant has age 1,023 and reads the entry of 1,026, as
+8,387,591 and 6 do across the wrap. If the same connection sent the later
+packet, the round trip reads short, the window grows on a false low delay and
+the sample clears the pending cut. Release 1.2 replaces the rule for that
+reason (design review, D5). Stride 1 was never affected.
+
+Release 1.2's rule adds no state. The send and the acknowledgment compute it
+from their own sequence in stage D, and the slot, the ring, the range check
+and the stride-change rule are those of release 1.0.
 
 Connection state
 ~~~~~~~~~~~~~~~~
@@ -574,12 +650,12 @@ moved.
 The 512-connection derivative is a second design of the engine at its own full
 size. Its slice ``cce_slice_512`` serves one port and 512 connections and is
 placed eight times (``u_slice0`` to ``u_slice7``) in ``cce_top_512``, which
-instantiates it with no parameter override. Release 1.1 is not changed by it
+instantiates it with no parameter override. Release 1.2 is not changed by it
 and remains the design that is signed off.
 
 Make writes both levels into ``build/derivative/rtl/`` from
-``rtl/cce_slice.sv`` and ``rtl/cce_top.sv`` of release 1.1 (RTL freeze
-85e20b1). The modules are renamed and ``CONNECTIONS`` defaults to 512 in the
+``rtl/cce_slice.sv`` and ``rtl/cce_top.sv`` of release 1.2, so the derivative
+takes the ring range fix with it. The modules are renamed and ``CONNECTIONS`` defaults to 512 in the
 slice. No other line differs, and make checks the count of changed lines.
 Clocks, resets, modes, port names and widths, signal prefixes, port budgets
 and the number of scan chains are those of release 1.0. The sections above
@@ -664,6 +740,12 @@ section Ring entry stand. A stride of 2^k calls for profiles with a step 2^k
 times larger, and the stride is changed only while the port has no packets
 outstanding. The spacing figures of that section were computed for N from 1 to
 512 and hold for the derivative.
+
+Under release 1.2's rule the range check is exact up to the top of every row.
+Make writes the derivative's slice from the release's slice RTL, so the
+derivative takes the rule with it. Its first pass (runs/, record 18) was built
+with release 1.1's rule, under which a port at the top few counts of the rows
+for strides 2, 4 and 8 could take a false sample (section Ring entry).
 
 Sizes at 512 connections
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -68,8 +68,9 @@ the two-entry output queue and the sequence counter. The bench compares
 a grant that is early, late, to the wrong connection or with the wrong
 sequence fails at once (check ``grant_stream``). The acknowledgment sample
 rule uses the model's own sequence counter at the acknowledgment's stage D.
-The model picks the sampled sequence of each stride group by the XOR of its
-k-bit digits, on sends and acknowledgments alike, as release 1.1 does.
+The model picks the sampled sequence of each stride group by the XOR of the
+k-bit digits of its low 9 + k bits, on sends and acknowledgments alike, as
+release 1.2 does.
 
 From the cycle after a command reaches a slice until it leaves stage W,
 ``ev_ready`` must stay low. A rise followed by a second fall during one
@@ -182,6 +183,11 @@ Run              What it does                                                   
                  in turn, once with free windows and once with windows that
                  hold grants back. Every window is then read back to count
                  its connection's samples (see Sample shares)
+``ring_edge``    a port at the top of its stride's coverage with every
+                 acknowledgment at one exact age, strides 1, 2, 4 and 8, one
+                 to three connections, ages at the bound and the
+                 top-of-range share case, every sample judged by the bench's
+                 own send record (see Ring range)
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
@@ -251,22 +257,26 @@ The share of a connection is its samples over its acknowledgments, times
 connection with no samples, and one whose share lies outside the bound of its
 group:
 
-====================================  ============  ============  ============  ===============
-Groups                                Bound         Seed 1        Seeds 2 to 5  Strict rotation
-====================================  ============  ============  ============  ===============
-free, N = 2\ :sup:`k` x 2\ :sup:`j`   0.85 to 1.15  0.97 to 1.04  0.97 to 1.04  0.97 to 1.03
-free, N = 2\ :sup:`k` x 3             0.30 to 2.10  0.47 to 1.59  0.47 to 1.59  0.44 to 1.75
-free, N = 13                          0.30 to 2.10  0.72 to 1.75  0.72 to 1.75  0.50 to 1.75
-held                                  0.30 to 2.10  0.58 to 1.41  0.56 to 1.41
-====================================  ============  ============  ============  ===============
+====================================  ============  ============  ============  ============  ============
+Groups                                Bound         Seed 1        Seeds 2 to 5  Strict, 1.1   Strict, 1.2
+====================================  ============  ============  ============  ============  ============
+free, N = 2\ :sup:`k` x 2\ :sup:`j`   0.85 to 1.15  0.97 to 1.04  0.97 to 1.04  0.97 to 1.03  0.97 to 1.03
+free, N = 2\ :sup:`k` x 3             0.30 to 2.10  0.47 to 1.61  0.47 to 1.61  0.44 to 1.75  0.44 to 1.75
+free, N = 13                          0.30 to 2.10  0.72 to 1.75  0.72 to 1.75  0.50 to 1.75  0.62 to 1.75
+held                                  0.30 to 2.10  0.58 to 1.44  0.59 to 1.51
+====================================  ============  ============  ============  ============  ============
 
-The last column is the range of shares over 32 x 2\ :sup:`k` packets a
-connection for a strict rotation of the same sizes, from 32,768 start
-sequences. Where N is 2\ :sup:`k` x 2\ :sup:`j`, each connection keeps its low
+The seed columns were measured with release 1.2's slice and model at 256
+connections; a free group runs the same rotation with every seed, so seeds 2
+to 5 were run for the held groups only. The last two columns are the range
+of shares over 32 x 2\ :sup:`k` packets a connection for a strict rotation
+of the same sizes, from 32,768 start sequences, under the rule of each
+release. Where N is 2\ :sup:`k` x 2\ :sup:`j`, each connection keeps its low
 digit and the higher digits run through every value evenly, so the share
 settles within 3 % of 1.0. For N = 2\ :sup:`k` x 3 and N = 13 it settles
-slowly. Sizes of 2\ :sup:`j` +- 1 settle slower still (0.16 to 3.22 for N = 7
-at stride 8, and down to 0 for N = 9) and are not used. A free group runs the
+slowly. Sizes of 2\ :sup:`j` +- 1 settle slower still and are not used. At
+stride 8, release 1.2's rule gives 0.28 to 3.22 for N = 7 and 0.22 to 3.72
+for N = 9, and release 1.1's went down to 0 for N = 9. A free group runs the
 same rotation with every seed, so its shares do not move. The held groups
 depend on the drawn round trips and were run with seeds 1 to 5. The bounds
 leave a margin of at least 0.1 beyond every share seen and beyond the strict
@@ -287,6 +297,84 @@ the grant stream at the first sample and fills the log with ``grant_stream``
 failures, which then follow. The groups of 13 connections pass the share
 check on release 1.0 too, because an odd N moves each connection's low digit,
 and fail only against the model.
+
+Ring range
+~~~~~~~~~~
+
+The run ``ring_edge`` covers finding D5 of the design review (section Release
+1.2). It holds a port at the top of its stride's coverage, where the slot of
+an acknowledged sequence is about to be written again, and checks that every
+sample is the round trip of its own packet (Sandfly-CCE specification,
+section Ring entry). It is made at 256 and at 512 connections.
+
+The model keeps its own ring under the specification's rule, so it agrees with
+any RTL that follows that rule, sound or not, and cannot be the reference
+here. The run's scoreboard therefore records the stage D cycle of every send
+by its sequence, takes the sample rule from the sequence and its age alone,
+and judges every sample by the round trip of that sequence.
+
+Each case sets the port's stride and opens one to three connections whose
+windows add up to the case's number of packets, on a profile of the stride
+with a target delay of 256 x 2\ :sup:`k` cycles, a gain of 0, a floor of 1.0
+and a ceiling of 4095.0. Every true round trip lies above the target, so a
+true sample cuts, which with a gain of 0 leaves the window as it is but is
+counted and sets the cut pending. A false short sample instead skips a cut or
+clears the pending cut, and its increase raises the headroom, which shows as
+an extra grant. The port grants every window at once and the bench sends the
+packets at once. It then acknowledges the oldest packet, waits for the grant
+that this frees and sends it at once before the next acknowledgment, so that
+every acknowledgment has the same age, the number of packets less one. Some
+cases first move the sequence counter, with grants returned unused, to a
+start where the sampled places of groups 512 apart differ under release
+1.1's rule.
+
+For each of 32 acknowledgments the scoreboard expects a sample exactly when
+the sequence is sampled and its age is below 512 x 2\ :sup:`k`, and a cut when
+its own round trip calls for one under the update rule. It compares both with
+the port's counters of acknowledgments without a sample and of cuts, and
+fails an extra grant. A query of each connection then gives its window, its
+cut-pending bit and the time of its last cut, and the port is drained by
+acknowledgments far from the sequence counter, which give no sample.
+
+======  ===================================  =============  ========================
+Stride  Connections and windows              Outstanding    Age
+======  ===================================  =============  ========================
+1       one of 512, one of 513               512, 513       511, 512
+2       one of 1,024                         1,024          1,023
+2       one of 1,025                         1,025          1,024
+2       three in turn (342, 341, 341)        1,024          1,023
+4       one of 2,048, one of 2,046           2,048, 2,046   2,047, 2,045
+4       two in turn (1,024 each), three in   2,048          2,047
+        turn (683, 683, 682)
+4       one of 2,049                         2,049          2,048
+8       two in turn (2,048 each)             4,096          4,095
+8       one of 4,095, one of 4,090           4,095, 4,090   4,094, 4,089
+8       three in turn (1,366, 1,365, 1,365   4,096, 4,097   4,095, 4,096
+        and 1,366, 1,366, 1,365)
+======  ===================================  =============  ========================
+
+Ages of 512 x 2\ :sup:`k` - 1 are the top of the range, where every sampled
+sequence must give its sample, and ages of 512 x 2\ :sup:`k` lie just past it,
+where none may. Ages of 2,045 and 4,089 are release 1.1's closest rewrites at
+strides 4 and 8. One connection cannot reach 4,096 packets, because its
+in-flight count and its ceiling stop at 4,095, so the cases of two and three
+connections in turn reach the top of the range at stride 8. Under release
+1.1's rule the packet that rewrote a slot lies 1 to 2\ :sup:`k` - 1 sequences
+short of 512 x 2\ :sup:`k` away, and the distance and N decide whether it is
+the same connection's. At stride 2 it lies 1,023 away, which with three
+connections in turn is the same connection's, so the sample reads short.
+Stride 1 samples every sequence under every release and is the control.
+
+The last port also runs the top-of-range share case of finding D5a. Every
+connection of the port is granted in turn at stride 4 with 2,048 packets
+outstanding, which is 256 windows of 8 at 256 connections and 512 windows of
+4 at 512, and one full turn of 2,048 acknowledgments follows, each at age
+2,047. The samples that each connection's window shows must equal the
+sampled sequences that it acknowledged, and none may be zero. Under the group
+compare of D5a, 384 of the 512 connections would get none.
+
+On release 1.1's slice the run fails (runs/, record 19, Ring range fault).
+Its times are added to the table of runs from its first bench check.
 
 Checks
 ------
@@ -417,6 +505,10 @@ Check                           Judges                                          
 ``sample_share``                every acknowledged connection has samples, at a   D1                  stride
                                 share within the bound of its group
 ``held_grants``                 fewer than 0.48 grants a cycle in a held group    D1                  stride
+``ring_edge``                   every sample the round trip of its own packet,    D5, D5a, D5b        ring_edge
+                                none at an age of 512 x 2\ :sup:`k` or more,
+                                one grant for each acknowledgment, and each
+                                connection's samples in the top-of-range case
 ==============================  ================================================  ==================  ===========
 
 Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by
@@ -435,15 +527,17 @@ pipeline is left out, because the specification does not fix whether its
 error is counted.
 
 The run ``stride`` sets strides 2, 4 and 8 only. Stride 1 (k = 0), which
-samples every sequence, is the reset value that the other runs mostly use.
+samples every sequence, is the reset value that the other runs mostly use,
+and the control case of ``ring_edge``.
 The share check counts a
 connection's samples but cannot tell which sequences gave them, so a rule
 that samples another place of each group, still one a group, keeps the
 shares. Such a fault is caught only against the model, by the windows, by
 the count of acknowledgments without a sample and, under held grants, by the
-grant stream. A strict rotation over 2\ :sup:`j` +- 1 connections can leave a
-connection without a sample for hundreds of packets even on release 1.1
-(N = 9 at stride 8 over 256 packets), so such sizes are not used.
+grant stream. A strict rotation over 2\ :sup:`j` +- 1 connections keeps a
+connection's share far from 1.0 over 32 x 2\ :sup:`k` packets, and on release
+1.1 left one without a sample for hundreds of packets (N = 9 at stride 8 over
+256 packets), so such sizes are not used.
 
 A teardown and a second setup with the backlog set cost two commands a
 connection, so ``connections`` takes 32 connections a port through them,
@@ -579,7 +673,9 @@ The ``sample_share`` failures name a connection with no samples in the first
 group (stride 2, two connections). The ``window_query`` failures are windows
 that differ from the model's although every share stays in its bound, and
 the ``grant_stream`` failures come from the first held group at stride 8.
-The sign-off mutation check was not repeated with twelve runs.
+The sign-off mutation check was not repeated with twelve runs. These copies
+were made of release 1.1's rule, and have not been made again of release
+1.2's.
 
 512-connection derivative
 -------------------------
@@ -684,6 +780,6 @@ CI                 lock, design, bench, coverage and mutants of both levels at 5
 =================  ================================================================
 
 The mutation check at 512 places the mutants of the slice in ``dut.u_slice0``
-of ``cce_top_512``, as at 256. Findings D3, D5, D7, D8, D10 and D11 are
+of ``cce_top_512``, as at 256. Findings D3, D6, D8, D9, D11 and D12 are
 covered by the flow, the project checks and CI, not by the testbench. Which
 tool runs each step is given in ``tools/README.rst``.

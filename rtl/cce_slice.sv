@@ -267,17 +267,18 @@ module cce_slice
   assign d_probe = !command_enter && (d_info.kind == KIND_ACK) && d_sampled && d_in_range;
 
   // D: pick the sampled sequence of each group of 2^stride
-  // A sequence is sampled when its stride-wide digits XOR to zero, so the sampled place in a group
-  // moves with the group's higher bits, and connections granted in turn all get samples.
+  // A sequence is sampled when the stride-wide digits of its low 9 + stride bits XOR to zero. The
+  // sampled place then follows from the ring slot alone, so a slot is written again exactly
+  // 512 x 2^stride sequences later, and connections granted in turn still all get samples.
   always_comb begin
-    d_digits_1 = ^d_sequence;
+    d_digits_1 = ^d_sequence[9:0];
     d_digits_2 = '0;
-    for (int i = 0; i < 23; i += 2) begin
-      d_digits_2 = d_digits_2 ^ 2'(d_sequence >> i);
+    for (int i = 0; i < 11; i += 2) begin
+      d_digits_2 = d_digits_2 ^ 2'(d_sequence[10:0] >> i);
     end
     d_digits_3 = '0;
-    for (int i = 0; i < 23; i += 3) begin
-      d_digits_3 = d_digits_3 ^ 3'(d_sequence >> i);
+    for (int i = 0; i < 12; i += 3) begin
+      d_digits_3 = d_digits_3 ^ 3'(d_sequence[11:0] >> i);
     end
     case (stride)
       2'd0: d_sampled = 1'b1;

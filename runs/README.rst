@@ -59,8 +59,8 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 47   top    release 1.1, PASS again    61df371   +60.9   0    +18.0   0          0      4,150       18
 48   slice  512: clean sign-off OPEN   61df371   +73.4   0    +12.0   0          0      11,715      18
 49   top    512: clean sign-off OPEN   61df371   +144.7  0    +17.2   0          0      4,386       18
-50   slice  1.1 RTL: ring_edge fails   COMMITA   n/a     n/a  n/a     n/a        n/a    n/a         19
-51   both   spacing, three rules       COMMITA   n/a     n/a  n/a     n/a        n/a    n/a         19
+50   slice  1.1 RTL: ring_edge fails   a962642   n/a     n/a  n/a     n/a        n/a    n/a         19
+51   both   spacing, three rules       a962642   n/a     n/a  n/a     n/a        n/a    n/a         19
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the

@@ -10,6 +10,7 @@ package cce_model_pkg;
   localparam int PORTS = 8;
   localparam int PROFILES = 16;
   localparam int RING_ENTRIES = 512;
+  localparam int RING_BITS = 9;
   localparam int WRITE_STAGE = 7;
   localparam int FORWARD_DEPTH = 7;
   localparam longint unsigned TIME_MASK = 64'h7F_FFFF;
@@ -183,18 +184,22 @@ package cce_model_pkg;
     return room;
   endfunction
 
-  // A sequence is sampled when its k-bit digits XOR to zero, the top digit zero-extended. Each group of 2^k
-  // sequences then holds exactly one sampled sequence, at a place that moves with the group's higher digits.
+  // A sequence is sampled when the k-bit digits of its low 9 + k bits XOR to zero, the top digit zero-extended.
+  // Those are the bits of its ring slot and of its place in the group, so every group that writes a slot samples
+  // the same place, and a slot is written again exactly 512 x 2^k sequences later. Each group of 2^k sequences
+  // still holds exactly one sampled sequence, at a place that moves with the group's higher digits.
   function automatic bit sequence_sampled(bit [22:0] sequence_number, int stride);
+    bit [22:0] low_bits;
     bit [2:0] digits;
     bit [2:0] mask;
     if (stride == 0) begin
       return 1'b1;
     end
     mask = 3'((1 << stride) - 1);
+    low_bits = sequence_number & 23'((1 << (RING_BITS + stride)) - 1);
     digits = '0;
-    for (int low = 0; low < 23; low += stride) begin
-      digits ^= 3'(sequence_number >> low) & mask;
+    for (int low = 0; low < RING_BITS + stride; low += stride) begin
+      digits ^= 3'(low_bits >> low) & mask;
     end
     return digits == 0;
   endfunction
