@@ -15,9 +15,10 @@ include flow/checks.mk
 # The late kit update's ECO
 include eco/eco.mk
 
-# Release 1.1's functional ECO
+# The functional ECOs of releases 1.1 and 1.2
 include tools/eco.mk
 include eco/functional.mk
+include eco/ring_range.mk
 
 # The 512-connection derivative
 include tools/derivative.mk
@@ -46,13 +47,13 @@ export TYPICAL_LIBERTY := $(strip $(TYPICAL_LIBS))
 
 # Run a stage unless the sum of its inputs equals the one kept beside its output.
 # A stage's inputs include the previous stage's output, so a change runs on down the
-# flow only as far as the outputs change. File dates play no part. Release 1.0's copy of
-# a changed source counts under its own path in rtl/ or tb/, so that release 1.0's
+# flow only as far as the outputs change. File dates play no part. An older release's copy
+# of a changed source counts under its own path in rtl/ or tb/, so that the release's
 # stages keep the sums they were built with.
 # $(call stage,OUTPUT,INPUT FILES,COMMAND,LOG)
 define stage
 	@mkdir -p $(dir $(1)) $(dir $(4))
-	@sum=$$( (sha256sum $(2); echo '$(3)') | sed 's|$(RELEASE_1_0)/||g' | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( (sha256sum $(2); echo '$(3)') | sed 's|$(RELEASE_1_0)/||g; s|$(RELEASE_1_1)/||g' | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).inputs 2>/dev/null)" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -64,43 +65,67 @@ define stage
 	fi
 endef
 
-# Sources of release 1.1, and of release 1.0 for the layouts that its ECO starts from
-# make writes release 1.0's copy of each source that changed since, from the patch in eco/.
+# Sources of release 1.2, and of releases 1.0 and 1.1 for the layouts that the ECOs start from
+# make writes an older release's copy of each source that changed since, from its patch in eco/.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_CHANGED = rtl/cce_slice.sv tb/cce_model_pkg.sv tb/cce_tb.sv
 RELEASE_1_0 = build/release_1_0
-RELEASE_1_0_CHANGED = rtl/cce_slice.sv tb/cce_model_pkg.sv tb/cce_tb.sv
-RELEASE_1_0_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_1_0_CHANGED)),$(RELEASE_1_0)/$(file),$(file)))
+RELEASE_1_0_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_CHANGED)),$(RELEASE_1_0)/$(file),$(file)))
+RELEASE_1_1 = build/release_1_1
+RELEASE_1_1_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_CHANGED)),$(RELEASE_1_1)/$(file),$(file)))
 
-.PHONY: release-1.0-sources
-# The copy is written in a folder of its own and renamed, since CI's steps ask for it side by side.
-release-1.0-sources:
-	@if (cd $(RELEASE_1_0) 2> /dev/null && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 2> /dev/null); then \
-	  echo "Release 1.0's sources in $(RELEASE_1_0) are up to date"; \
+# Write a release's copy in a folder of its own and rename it, since CI's steps ask for it side by side
+# $(call release_sources,RELEASE,FOLDER,PATCH)
+define release_sources
+	@if (cd $(2) 2> /dev/null && sha256sum --quiet -c $(CURDIR)/$(3:.patch=.sha256) 2> /dev/null); then \
+	  echo "Release $(1)'s sources in $(2) are up to date"; \
 	else \
-	  mkdir -p $(dir $(RELEASE_1_0)) && copy=$$(mktemp -d $(RELEASE_1_0).XXXXXX) && \
-	  cp --parents $(RELEASE_1_0_CHANGED) $$copy/ && \
-	  patch -s -p1 -d $$copy < eco/release_1_0.patch && \
-	  (cd $$copy && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256) || \
-	    { rm -rf $$copy; echo "FAIL release 1.0's sources differ from the released ones"; exit 1; }; \
-	  rm -rf $(RELEASE_1_0); mv -T $$copy $(RELEASE_1_0) 2> /dev/null || rm -rf $$copy; \
-	  echo "Wrote release 1.0's $(RELEASE_1_0_CHANGED) into $(RELEASE_1_0)"; \
+	  mkdir -p $(dir $(2)) && copy=$$(mktemp -d $(2).XXXXXX) && \
+	  cp --parents $(RELEASE_CHANGED) $$copy/ && \
+	  patch -s -p1 -d $$copy < $(3) && \
+	  (cd $$copy && sha256sum --quiet -c $(CURDIR)/$(3:.patch=.sha256)) || \
+	    { rm -rf $$copy; echo "FAIL release $(1)'s sources differ from the released ones"; exit 1; }; \
+	  rm -rf $(2); mv -T $$copy $(2) 2> /dev/null || rm -rf $$copy; \
+	  echo "Wrote release $(1)'s $(RELEASE_CHANGED) into $(2)"; \
 	fi
+endef
 
-# Write the patch again after a change to a source that it covers, from the commit that
-# holds release 1.0's sources, and check that it gives them back
-RELEASE_1_0_COMMIT = fad5a96
-.PHONY: release-1.0-patch
-release-1.0-patch:
-	@rm -f eco/release_1_0.patch.new
-	@for file in $(RELEASE_1_0_CHANGED); do \
-	  git show $(RELEASE_1_0_COMMIT):$$file > $(RELEASE_1_0).$$(basename $$file).old && \
-	  { diff -u --label a/$$file --label b/$$file $$file $(RELEASE_1_0).$$(basename $$file).old >> eco/release_1_0.patch.new; \
-	    [ $$? -le 1 ]; } && rm $(RELEASE_1_0).$$(basename $$file).old || exit 1; \
+# Write a patch again after a change to a source that it covers, from the commit that holds
+# the release's sources, and check that it gives them back
+# $(call release_patch,RELEASE,FOLDER,PATCH,COMMIT)
+define release_patch
+	@rm -f $(3).new
+	@for file in $(RELEASE_CHANGED); do \
+	  git show $(4):$$file > $(2).$$(basename $$file).old && \
+	  { diff -u --label a/$$file --label b/$$file $$file $(2).$$(basename $$file).old >> $(3).new; \
+	    [ $$? -le 1 ]; } && rm $(2).$$(basename $$file).old || exit 1; \
 	done
-	@mv eco/release_1_0.patch.new eco/release_1_0.patch
-	@echo "Wrote eco/release_1_0.patch from commit $(RELEASE_1_0_COMMIT)"
-	@rm -rf $(RELEASE_1_0)
+	@mv $(3).new $(3)
+	@echo "Wrote $(3) from commit $(4)"
+	@rm -rf $(2)
+endef
+
+# Release 1.0's RTL freeze and release 1.1's, the last commit before the ring range fix
+RELEASE_1_0_COMMIT = fad5a96
+RELEASE_1_1_COMMIT = 9408180
+.PHONY: release-1.0-sources release-1.1-sources release-1.0-patch release-1.1-patch
+release-1.0-sources:
+	$(call release_sources,1.0,$(RELEASE_1_0),eco/release_1_0.patch)
+
+release-1.1-sources:
+	$(call release_sources,1.1,$(RELEASE_1_1),eco/release_1_1.patch)
+
+release-1.0-patch:
+	$(call release_patch,1.0,$(RELEASE_1_0),eco/release_1_0.patch,$(RELEASE_1_0_COMMIT))
 	@$(MAKE) --no-print-directory release-1.0-sources
+
+release-1.1-patch:
+	$(call release_patch,1.1,$(RELEASE_1_1),eco/release_1_1.patch,$(RELEASE_1_1_COMMIT))
+	@cd $(RELEASE_1_1) 2> /dev/null || { mkdir -p $(RELEASE_1_1) && for file in $(RELEASE_CHANGED); do \
+	  mkdir -p $(RELEASE_1_1)/$$(dirname $$file) && git show $(RELEASE_1_1_COMMIT):$$file > $(RELEASE_1_1)/$$file; done; }
+	@cd $(RELEASE_1_1) && sha256sum $(RELEASE_CHANGED) > $(CURDIR)/eco/release_1_1.sha256
+	@rm -rf $(RELEASE_1_1)
+	@$(MAKE) --no-print-directory release-1.1-sources
 
 # Slice
 SLICE := cce_slice
@@ -203,7 +228,7 @@ handoff = rm -rf $(HANDOFF)/$(3)/$(2) && mkdir -p $(HANDOFF)/$(3)/$(2) && \
   ls $(HANDOFF)/$(3)/$(2)
 
 .PHONY: views handoff-frozen handoff-eco commit-views
-views: handoff-frozen handoff-eco handoff-eco2
+views: handoff-frozen handoff-eco handoff-eco2 handoff-eco3
 
 handoff-frozen: views-slice views-top
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
@@ -223,7 +248,7 @@ handoff-eco: views-slice-eco views-top-eco
 
 # Copy the abstracts and timing models into views/, after a change that moves them
 commit-views: views
-	@for configuration in frozen eco eco2; do \
+	@for configuration in frozen eco eco2 eco3; do \
 	  for level in $(SLICE) $(TOP); do \
 	    mkdir -p views/$$configuration/$$level && \
 	    cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
@@ -280,25 +305,25 @@ power-sources: pdn-top
 # don't depend on one another, and counts them
 CI_OUT = build/ci
 CI_STEPS = ci-kit-update ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early \
-  ci-top-early ci-slice-eco2-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
+  ci-top-early ci-slice-eco3-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
   ci-512-slice-equivalence ci-512-slice-early ci-512-top-early ci-512-top-place
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
 
-# The late kit update's banned list and scaled rules, which release 1.1's configurations
+# The late kit update's banned list and scaled rules, which release 1.2's configurations
 # name in their corners; the other steps start once this is done
 ci-kit-update: eco-kit
 
-# Bench, coverage and mutants on the RTL of release 1.1
+# Bench, coverage and mutants on the RTL of release 1.2
 # The four levels' bench and mutant runs go side by side, and share the cores.
 CI_JOBS ?= 4
 
 ci-slice-function:
-	signoff run signoff/cce_slice_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
+	signoff run signoff/cce_slice_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
 
 ci-top-function:
-	signoff run signoff/cce_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
+	signoff run signoff/cce_top_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
 
 # The slice through placement from release 1.0's RTL, the start of every released layout,
 # held to its floorplan and scan targets
@@ -313,8 +338,8 @@ ci-slice-early: place-slice
 ci-top-early: synth-top
 	signoff run signoff/cce_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early -j $(THREADS)
 
-# The ECO's synthesis of the release 1.1 RTL, proved equal to it
-ci-slice-eco2-synthesis: equiv-synth-slice-eco2
+# The ECO's syntheses of the release 1.2 RTL, proved equal to it
+ci-slice-eco3-synthesis: equiv-synth-slice-eco3
 
 # The 512-connection derivative: bench, coverage and mutants of both levels, the slice
 # through placement held to its floorplan and proved equal to the RTL, the early
@@ -342,33 +367,40 @@ ci-512-top-place: place-top-512 check-top-512 test-check-top-512
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off of release 1.1 from RTL to GDS, then the project's own checks beside it.
-# Release 1.0's layouts are rebuilt as the base of the ECO, with the stage sums they were
-# built with, but no longer signed off here: their RTL has the sample stride fault.
-# signoff-release-1.0 runs their sign-off. Each part runs even when one before it fails,
-# and the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars.
+# Sign-off of release 1.2 from RTL to GDS, then the project's own checks beside it.
+# Release 1.0's and 1.1's layouts are rebuilt as the bases of the ECOs, with the stage sums
+# they were built with, but no longer signed off here: their RTL has the faults that the
+# later releases fix. signoff-release-1.0 and signoff-release-1.1 run their sign-off. Each
+# part runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS = --release applies the release bars.
 # The 512-connection derivative is built and signed off in the same run, after release
-# 1.1, without the release bars (SIGNOFF_512_FLAGS), since its first pass is not closed.
-# The layouts, and every other file that both branches read, are built first. The sign-off
-# runs and the checks that read them then go one after another, and beside them the proofs,
-# the four-state run and the self-tests, on SIDE_THREADS cores.
-SIGNOFF_CHAIN = signoff-slice-eco2 signoff-top-eco2 check-eco2 signoff-slice-512 signoff-top-512 check-512 \
+# 1.2, without the release bars (SIGNOFF_512_FLAGS), since its first pass is not closed.
+# The layouts, and every other file that both branches read, are built first, the ECO
+# chain and the derivative side by side on THREADS cores each. The sign-off runs and the
+# checks that read them then go one after another, and beside them the proofs, the
+# four-state run and the self-tests, on SIDE_THREADS cores.
+SIGNOFF_CHAIN = signoff-slice-eco3 signoff-top-eco3 check-eco3 signoff-slice-512 signoff-top-512 check-512 \
   check-512-selftest
-SIGNOFF_SIDE = equiv-slice-eco2 check-xprop check-selftest check-eco2-selftest equiv-slice-512 equiv-top-512
+SIGNOFF_SIDE = equiv-slice-eco3 check-xprop check-selftest check-eco3-selftest equiv-slice-512 equiv-top-512
+SIGNOFF_LAYOUTS = layouts-release-1.1 handoff-eco3 layouts-512 power-sources-512 $(CELL_MODELS)
 RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
   check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco
+RELEASE_1_1_PARTS = signoff-slice-eco2 signoff-top-eco2 check-eco2 equiv-slice-eco2 check-xprop check-eco2-selftest
 SIGNOFF_JOBS ?= $(THREADS)
 SIDE_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-chain signoff-side signoff-release-1.0 layouts-release-1.0 \
-  $(filter signoff-%,$(SIGNOFF_CHAIN) $(RELEASE_1_0_PARTS))
+.PHONY: signoff signoff-chain signoff-side signoff-layouts signoff-release-1.0 signoff-release-1.1 \
+  layouts-release-1.0 layouts-release-1.1 $(filter signoff-%,$(SIGNOFF_CHAIN) $(RELEASE_1_0_PARTS) $(RELEASE_1_1_PARTS))
 
 signoff:
 	@failed=0; \
-	$(MAKE) -k layouts-release-1.0 handoff-eco2 layouts-512 power-sources-512 $(CELL_MODELS) || failed=1; \
+	$(MAKE) -k -j 2 signoff-layouts || failed=1; \
 	$(MAKE) -k -j 2 signoff-chain signoff-side || failed=1; \
 	if [ $$failed = 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: a part failed"; fi; \
 	exit $$failed
+
+# The ECO chain and the derivative share no stage, so make runs them two at a time
+signoff-layouts: $(SIGNOFF_LAYOUTS)
 
 signoff-chain:
 	$(MAKE) -k -j 1 $(SIGNOFF_CHAIN)
@@ -379,12 +411,23 @@ signoff-side:
 signoff-release-1.0:
 	$(MAKE) -k $(RELEASE_1_0_PARTS) XPROP_RTL="$(RELEASE_1_0_RTL)"
 
+signoff-release-1.1: release-1.1-sources
+	$(MAKE) -k $(RELEASE_1_1_PARTS) XPROP_RTL="$(RELEASE_1_1_RTL)"
+
 layouts-release-1.0: handoff-frozen handoff-eco
 
-signoff-slice-eco2: handoff-eco2
+layouts-release-1.1: layouts-release-1.0 handoff-eco2
+
+signoff-slice-eco3: handoff-eco3
+	signoff run signoff/$(SLICE)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco3: handoff-eco3 signoff-slice-eco3
+	signoff run signoff/$(TOP)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-slice-eco2: handoff-eco2 release-1.1-sources
 	signoff run signoff/$(SLICE)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco2: handoff-eco2 signoff-slice-eco2
+signoff-top-eco2: handoff-eco2 release-1.1-sources signoff-slice-eco2
 	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.0's sign-off, as it was run for that release

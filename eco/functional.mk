@@ -26,9 +26,9 @@ choices-slice: synth-slice
 
 # Synthesize the whole slice from the new RTL, banned masters barred, for the patch
 SLICE_ECO2_SYNTH_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth SYNTH_SDC=$(SLICE_FUNC_SDC) \
-  DESIGN_RTL="$(RTL)" CONNECTIONS=$(CONNECTIONS) BANNED_CELLS=$(BANNED_CELLS)
-synth-slice-eco2: eco-kit
-	$(call stage,$(SLICE_ECO2_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO2_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth.log)
+  DESIGN_RTL="$(RELEASE_1_1_RTL)" CONNECTIONS=$(CONNECTIONS) BANNED_CELLS=$(BANNED_CELLS)
+synth-slice-eco2: eco-kit release-1.1-sources
+	$(call stage,$(SLICE_ECO2_NETLIST),$(RELEASE_1_1_RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO2_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth/results.rpt
 
 # Synthesize it again as the frozen synthesis did, with its cells and each operator built
@@ -39,10 +39,10 @@ synth-slice-eco2: eco-kit
 # the window arithmetic undecided.
 SLICE_ECO2_LIKE_NETLIST = $(SLICE_ECO2_BUILD)/synth_like/$(SLICE).v
 SLICE_ECO2_LIKE_ENV = DESIGN_TOP=$(SLICE) SYNTH_DIR=$(SLICE_ECO2_BUILD)/synth_like SYNTH_SDC=$(SLICE_FUNC_SDC) \
-  DESIGN_RTL="$(RTL)" CONNECTIONS=$(CONNECTIONS) LIKE_CHOICES=$(SLICE_CHOICES)
+  DESIGN_RTL="$(RELEASE_1_1_RTL)" CONNECTIONS=$(CONNECTIONS) LIKE_CHOICES=$(SLICE_CHOICES)
 .PHONY: synth-slice-eco2-like
-synth-slice-eco2-like: choices-slice
-	$(call stage,$(SLICE_ECO2_LIKE_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO2_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth_like.log)
+synth-slice-eco2-like: choices-slice release-1.1-sources
+	$(call stage,$(SLICE_ECO2_LIKE_NETLIST),$(RELEASE_1_1_RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO2_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO2_BUILD)/logs/synth_like.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO2_BUILD)/synth_like/results.rpt
 
 # Find the changed endpoints and copy their new logic, cut where the layout has it already
@@ -172,8 +172,8 @@ check-eco2:
 # Prove both syntheses of the new RTL equal to it
 .PHONY: equiv-synth-slice-eco2
 equiv-synth-slice-eco2: synth-slice-eco2 synth-slice-eco2-like
-	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth)
-	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO2_LIKE_NETLIST),$(SLICE_ECO2_BUILD)/synth_like/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth_like)
+	$(call equivalence,$(SLICE),$(RELEASE_1_1_RTL),$(SLICE_ECO2_NETLIST),$(SLICE_ECO2_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth)
+	$(call equivalence,$(SLICE),$(RELEASE_1_1_RTL),$(SLICE_ECO2_LIKE_NETLIST),$(SLICE_ECO2_BUILD)/synth_like/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO2_BUILD)/equivalence_synth_like)
 
 # Self-test: the ECO's own checks must each fail on a bad input
 ECO2_SELFTEST = $(CHECKS)/selftest_eco2
@@ -209,7 +209,7 @@ picture-slice-eco2: final-slice-eco2
 	cp $(SLICE_ECO2_BUILD)/layout.png runs/$(SLICE)_eco2_layout.png
 
 # Share and spacing of samples for every count of connections granted in turn, under
-# both releases' rules; the specification quotes runs/sample_spacing.txt
+# each release's rule; the specification quotes runs/sample_spacing.txt
 .PHONY: sample-spacing
 sample-spacing:
 	python3 scripts/sample_spacing.py --out runs/sample_spacing.txt
