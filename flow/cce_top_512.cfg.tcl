@@ -38,3 +38,19 @@ set clock_wire_layer M6
 # Routed, the trunk still comes out about 40 ps slower than its estimate, where release
 # 1.x's came out faster, so the root delay stops 40 ps earlier: one buffer in place of two.
 set root_delay_target 560.0
+
+# The registers' tree takes the slice's SLVT clock buffers, and its delay comes from a
+# branch of the trunk's make-up, BUFx12f SLVT repeaters at most every 70 um on M6 and M7,
+# laid up and down the west region. RVT delay buffers with no wire between them scale
+# like gates from SS to FF while the slices sit behind the wire of the trunk, so a balance
+# made with them at SS left the registers about 100 ps early at FF.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set branch_margin 10.0
+set branch_length_limit 900.0
+set branch_resolution 2.0
+
+# Balance on the routed extraction
+# The latest sink keeps 20 ps from the insertion limit, and a shift of the registers under
+# 3 ps is left alone.
+set insertion_margin 20.0
+set balance_min_shift 3.0

@@ -205,11 +205,11 @@ place-top-512: stitch-top-512
 	@cat $(TOP_512_BUILD)/reports/placed_summary.rpt
 
 cts-top-512: place-top-512
-	$(call top_512_stage,cts.odb,$(TOP_512_BUILD)/placed.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_512_FAST_LIB),top_cts)
+	$(call top_512_stage,cts.odb,$(TOP_512_BUILD)/placed.odb $(TOP_FIGURES) flow/clock_branch.tcl $(FAST_LIBS) $(SLICE_512_FAST_LIB),top_cts top_clock_branch)
 	@cat $(TOP_512_BUILD)/reports/cts_summary.rpt
 
 route-top-512: cts-top-512
-	$(call top_512_stage,routed.odb,$(TOP_512_BUILD)/cts.odb $(TOP_FIGURES) $(FAST_LIBS) $(SLICE_512_FAST_LIB),top_route)
+	$(call top_512_stage,routed.odb,$(TOP_512_BUILD)/cts.odb $(TOP_FIGURES) flow/clock_branch.tcl $(FAST_LIBS) $(SLICE_512_FAST_LIB),top_route top_clock_balance)
 	@cat $(TOP_512_BUILD)/reports/routed_summary.rpt
 
 # Repair the last misses on the routed database, from its extraction
