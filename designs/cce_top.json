@@ -71,7 +71,6 @@
       "+test=errors",
       "+test=config",
       "+test=review",
-      "+test=review_time",
       "+test=cases",
       "+test=connections",
       "+test=profiles",

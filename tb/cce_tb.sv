@@ -3759,9 +3759,12 @@ module cce_tb;
         watchdog_ns = 80000.0;
         test_config();
       end
+      // The review's time case runs after the others from a fresh reset, within the bench's
+      // limit of twelve runs.
       "review": begin
-        watchdog_ns = 110000.0;
+        watchdog_ns = 130000.0;
         test_review();
+        test_review_time();
       end
       "review_time": begin
         watchdog_ns = 20000.0;
