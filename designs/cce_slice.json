@@ -53,18 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=errors",
-      "+test=config",
-      "+test=review",
-      "+test=cases",
       "+test=connections",
       "+test=profiles",
-      "+test=reconnect",
+      "+test=ring_edge",
+      "+test=review",
+      "+test=config",
       "+test=stride",
-      "+test=ring_edge"
+      "+test=resets",
+      "+test=workload",
+      "+test=errors",
+      "+test=reconnect",
+      "+test=cases",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

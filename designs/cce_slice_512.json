@@ -53,18 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=errors",
-      "+test=config",
-      "+test=review",
-      "+test=cases",
       "+test=connections",
-      "+test=profiles",
-      "+test=reconnect",
       "+test=stride +outstanding=2048",
-      "+test=ring_edge"
+      "+test=ring_edge",
+      "+test=profiles",
+      "+test=review",
+      "+test=reconnect",
+      "+test=config",
+      "+test=resets",
+      "+test=workload",
+      "+test=errors",
+      "+test=reset_sweep",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",

@@ -106,11 +106,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into ``build/handoff``:
-release 1.1 in ``eco2``, and release 1.0's frozen layouts and late kit update
-in ``frozen`` and ``eco``. Integrate release 1.1. The abstracts and timing
-models are also committed in ``views/``, and sign-off compares them with
-every rebuild. Release 1.1's abstracts equal those of the late kit update,
-since its ECO keeps every pin and the outline.
+release 1.2 in ``eco3``, release 1.1 in ``eco2``, and release 1.0's frozen
+layouts and late kit update in ``frozen`` and ``eco``. Integrate release 1.2.
+The abstracts and timing models are also committed in ``views/``, and
+sign-off compares them with every rebuild. The abstracts of releases 1.1 and
+1.2 equal those of the late kit update, since their ECOs keep every pin and
+the outline.
 
 ======================================  ================================================  ==============================================
 View                                    How it is made                                    What it is checked against
@@ -155,8 +156,10 @@ Release 1.2 changes the sampling rule again (finding D5 of the design
 review), in the slice's stage D. Under release 1.1's rule a port near the top
 of its stride's coverage (1,024 packets outstanding at stride 2, 2,046 to
 2,048 at stride 4, 4,090 to 4,096 at stride 8) could take a round trip from a
-later packet of the same connection, which reads short. For software, again
-only the sampled sequence of each stride group changes. The stride table, the
+later packet of the same connection, which reads short. It was made as a functional ECO on release 1.1's routed databases by the
+same method: 47 cells were added and 58 removed in the slice, and the top's
+layout is again unchanged. For software, again only the sampled sequence of
+each stride group changes. The stride table, the
 stride-change rule and the counters stay as they are, and the range check is
 now exact up to 512 x 2^k packets outstanding (Sandfly-CCE specification,
 section Ring entry).
@@ -173,11 +176,11 @@ eight ``cce_slice_512`` slices. Its ports, clocks, resets, port budgets,
 register map and software sequence are those of ``cce_top`` above, and
 connection numbers run from 0 to 511 on each port. It is not signed off. Its
 layouts come from a first full pass (runs/, record 18), and the README's
-section on the derivative gives its sign-off state and open items. Release 1.1
-remains the block that is signed off.
+section on the derivative gives its sign-off state and open items. Release 1.2
+is the block to integrate.
 
 =============================  ==================================  ====================================
-Figure                         ``cce_top``, release 1.1            ``cce_top_512``
+Figure                         ``cce_top``, release 1.2            ``cce_top_512``
 =============================  ==================================  ====================================
 Connections a port             256                                 512
 Slice die                      112.428 x 150.930 um (16,969 um2)   141.102 x 189.810 um (26,782.6 um2)
@@ -192,10 +195,12 @@ Kit                            late kit update by ECO              late kit upda
 The SRAM power rests on the same assumption of 5 mW a SRAM as release 1.x, and
 the IR-drop limits are those of release 1.x. The clock limits are also the
 same (600 ps of insertion delay and 100 ps of skew at the slow corner), but
-the split between the levels differs. The top's trunk runs on M6 and M7 with
-one root delay buffer and reaches the slice clock pins in about 350 ps, and
-the slice's tree takes 240 ps (Sandfly-CCE specification, section Clock
-split).
+the split between the levels differs. The top's trunk runs on M6 and M7 and
+reaches the slice clock pins in about 325 ps routed, the root delay lifted
+after routing, and the slice's tree takes 240 ps (Sandfly-CCE specification,
+section Clock split). The top's own registers take their clock through a
+branch of the trunk's make-up, so that they stay balanced with the slices at
+every corner.
 
 A port with 512 connections fills the 512 entries of the ring at a window of
 one packet a connection. In step 2 of the typical start, set the stride from

@@ -896,6 +896,42 @@ The limits stay at 600 ps and 100 ps. The routed figures come from the first
 full pass (runs/, record 18) and are given in the README's section on the
 derivative.
 
+The top's registers
+^^^^^^^^^^^^^^^^^^^
+
+The top's 4,689 registers sit in the west region beside the clock pin, and
+the slices' registers behind the trunk, the H and the slice's own tree. A
+balance holds at both corners only if both paths are made of the same parts,
+because extraction gives one set of parasitics for every corner: wire delay
+stays the same from SS to FF while gate delay falls to about 0.55 of its SS
+value. The first pass took the registers' delay from RVT buffers with no wire
+between them and an LVT tree. Balanced at SS, that path fell to 0.55 of its
+delay at FF, the slices' path to about 0.69, and the registers saw the clock
+about 100 ps early at FF (runs/, record 18).
+
+The derivative's top therefore builds the registers' tree with the slice's
+SLVT clock buffers and takes the registers' delay from a branch of the
+trunk's make-up, ``BUFx12f`` SLVT repeaters at most 70 um apart on M6 and M7
+with the trunk's routing rule, laid up and down the west region. Routed, the
+branch keeps 0.72 of its SS delay at FF (147.0 of 204.1 ps), against 0.68 for
+the trunk to the slice clock pins (243.6 of 360.9 ps), so a shift of the
+registers moves both corners alike within a few ps.
+
+Its length is set twice. After the tree is built it is halved until the
+registers' mean arrival meets the slices' registers at SS on placement
+estimates: the slice clock pins' mean arrival plus the slice model's greatest
+internal latency. After routing, on the extraction, the root delay is lifted
+while the latest sink lies within 20 ps of the 600 ps limit, because the
+trunk routed in the channel comes out 40 to 70 ps slower than its estimate.
+The branch is then lengthened or shortened by the shift of the registers that
+gives the least skew at the worse of SS and FF, with the FF share of the
+shift taken from the routed branch, and a shift under 3 ps is left alone.
+The aims are a skew under 60 ps at both corners, the latest sink under 580 ps
+at SS, and hold at every endpoint and port with the 10 ps uncertainty. The
+flat check of the layouts of release 1.2's RTL gives 55.2 ps of skew at SS
+and 53.4 ps at FF, the latest sink at 515.5 ps and hold +12.3 ps at FF
+(runs/, record 21).
+
 Placed timing
 ~~~~~~~~~~~~~
 

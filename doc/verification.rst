@@ -120,7 +120,9 @@ Simulated times are from Verilator. Wall times are those of the sign-off
 bench check on the project's machine, one core a run, about 20 s for all
 eleven runs. The row of ``reconnect`` is from the bench check of commit
 0eebf91, and the row of ``stride`` from the bench check with release 1.1's
-slice, in which the twelve runs took 23.6 s together.
+slice, in which the twelve runs took 23.6 s together. Release 1.2 folds
+``review_time`` into ``review`` and adds ``ring_edge``, which keeps twelve runs,
+the most that sign-off's design check allows.
 
 The runs ``connections``, ``profiles``, ``reconnect`` and ``stride`` clock
 APB at 2.9 ns instead of 10 ns, because their 2,800, 860, 770 and 510
@@ -150,9 +152,9 @@ Run              What it does                                                   
 ``config``       queries, setups, a burst of five setups, a teardown and a      38 us     1.8 s
                  profile commit under full-rate traffic, setup followed by an
                  event, acknowledgment to grant latency
-``review``       R1, R2, R3, R5, R7, R10, R11, R14, R15 and R16, one port       53 us     2.4 s
-                 each, side by side
-``review_time``  R4: cuts, a TIME load of 5/8 of the range, then congestion     6 us      0.3 s
+``review``       R1, R2, R3, R5, R7, R10, R11, R14, R15 and R16, one port       59 us     2.7 s
+                 each, side by side, then from a fresh reset R4: cuts, a TIME
+                 load of 5/8 of the range, then congestion
 ``cases``        cases (a), (b), (c), (e) and (f), one port each, side by side  22 us     1.0 s
 ``connections``  every connection set up on every port with a window of 64      90 us     4.3 s
                  packets and backlog, so every pending count climbs to 63,
@@ -470,7 +472,7 @@ Check                           Judges                                          
 ``r15_whole_profile``           profile rewritten twice under traffic             R15                 review
 ``r16_long_round_trip``         a 20,000-cycle round trip cuts by the model's     R16                 review
                                 amount
-``r4_*``, ``time_load``         cut, TIME load, the first sample above target     R4                  review_time
+``r4_*``, ``time_load``         cut, TIME load, the first sample above target     R4                  review
                                 cuts, with and without cut pending
 ``stride_*``                    1,024 outstanding: no samples at stride 1,        (a)                 cases
                                 samples and cuts at stride 2
@@ -674,8 +676,25 @@ group (stride 2, two connections). The ``window_query`` failures are windows
 that differ from the model's although every share stays in its bound, and
 the ``grant_stream`` failures come from the first held group at stride 8.
 The sign-off mutation check was not repeated with twelve runs. These copies
-were made of release 1.1's rule, and have not been made again of release
-1.2's.
+were made of release 1.1's rule.
+
+Release 1.2's rule was mutated the same way, in copies of the fixed
+``rtl/cce_slice.sv``, and ``ring_edge`` and ``stride`` were repeated on each
+at 256 connections. ``ring_edge`` fails on every copy:
+
+=======================================  =====================================  ==================
+Change                                   ``ring_edge``                          ``stride``
+=======================================  =====================================  ==================
+k = 3 digits over all 23 bits again      fails (a sequence loses its sample)    fails
+k = 1 parity over 9 bits                 fails (an extra sample)                fails
+k = 2 last digit takes bit 11            fails                                  fails
+k = 3 digits over 11 bits                fails (an extra sample)                fails
+slot taken as ``s >> (k - 1)``           fails (a sequence loses its sample)    passes
+range check accepting age 512 x 2^k      fails (an extra sample at the bound)   passes
+=======================================  =====================================  ==================
+
+Two of the six pass ``stride``, which never sets an exact age at the bound,
+and only ``ring_edge`` sees them.
 
 512-connection derivative
 -------------------------

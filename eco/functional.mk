@@ -178,9 +178,10 @@ equiv-synth-slice-eco2: synth-slice-eco2 synth-slice-eco2-like
 # Self-test: the ECO's own checks must each fail on a bad input
 ECO2_SELFTEST = $(CHECKS)/selftest_eco2
 .PHONY: check-eco2-selftest
+check-eco2-selftest: SELFTEST = $(ECO2_SELFTEST)
 check-eco2-selftest:
-	@mkdir -p $(ECO2_SELFTEST)
-	@failed=0; SELFTEST=$(ECO2_SELFTEST); \
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
 	$(call expect_failure,unpatched_netlist,NOT-EQUIVALENT,$(SUBMAKE) equiv-eco2-unpatched); \
 	$(call expect_failure,unchanged_design,^FAIL no endpoint changed,python3 eco/functional_patch.py \
 	  --new $(SLICE_ECO_VIEWS)/$(SLICE).v --old $(SLICE_ECO_VIEWS)/$(SLICE).v --lib $(LIBERTY) --ignore-port "scan_out*" \

@@ -149,9 +149,10 @@ check-eco3:
 # Self-test: the ECO's own checks must each fail on a bad input
 ECO3_SELFTEST = $(CHECKS)/selftest_eco3
 .PHONY: check-eco3-selftest equiv-eco3-unpatched
+check-eco3-selftest: SELFTEST = $(ECO3_SELFTEST)
 check-eco3-selftest:
-	@mkdir -p $(ECO3_SELFTEST)
-	@failed=0; SELFTEST=$(ECO3_SELFTEST); \
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
 	$(call expect_failure,unpatched_netlist,NOT-EQUIVALENT,$(SUBMAKE) equiv-eco3-unpatched); \
 	$(call expect_failure,unchanged_design,^FAIL no endpoint changed,python3 eco/functional_patch.py \
 	  --new $(SLICE_ECO2_VIEWS)/$(SLICE).v --old $(SLICE_ECO2_VIEWS)/$(SLICE).v --lib $(LIBERTY) --ignore-port "scan_out*" \

@@ -61,6 +61,13 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 49   top    512: clean sign-off OPEN   61df371   +144.7  0    +17.2   0          0      4,386       18
 50   slice  1.1 RTL: ring_edge fails   a962642   n/a     n/a  n/a     n/a        n/a    n/a         19
 51   both   spacing, three rules       a962642   n/a     n/a  n/a     n/a        n/a    n/a         19
+52   slice  1.2 ECO, flow              7cb9256   +14.3   0    +13.3   n/a        0      n/a         20
+53   top    1.2 ECO, timed again       7cb9256   +47.5   0    +18.1   n/a        0      n/a         20
+54   slice  1.2, sign-off PASS         2d9e0ed   +35.0   0    +12.9   0          0      7,534       20
+55   top    1.2, sign-off PASS         2d9e0ed   +60.9   0    +18.0   0          0      4,150       20
+56   both   1.2, own checks            2d9e0ed   +34.2   0    +12.9   n/a        n/a    n/a         20
+57   top    512: clock branch trial    none      +7.5    0    +11.9   n/a        0      n/a         21
+58   both   512: 1.2 RTL, flat check   81406b9   +23.5   0    +12.3   n/a        n/a    n/a         21
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -91,6 +98,16 @@ is the flat check of run 43's layouts; its hold is at FF. Runs 46 to 49 are
 one ``make signoff`` with the release bars on release 1.1 from a clean
 checkout of commit 61df371, whose layouts equal those of runs 18 to 21, 43 and
 the main checkout byte for byte.
+
+Runs 50 to 56 are release 1.2's ring range fix. Run 50 is the new bench run
+``test=ring_edge`` on release 1.1's RTL, which fails, and run 51 the spacing
+script with the rules of all three releases. Runs 52 and 53 are the flow's
+figures of the ECO at each level, runs 54 and 55 the whole sign-off runs on
+the main checkout recorded in ``signoff.csv``, and run 56 the project's own
+checks on their layouts. Runs 57 and 58 are the derivative's clock branch:
+run 57 a trial on the top of commit 1e9eb27 whose figures are the flat
+check's on the flow's extraction, run 58 both levels rebuilt from release
+1.2's RTL with the branch, timed flat the same way.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.

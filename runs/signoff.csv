@@ -47,6 +47,22 @@ cce_slice_eco2,setup_slack_ns,0.035013
 cce_slice_eco2,synth_cells,43609
 cce_slice_eco2,timed_endpoints,37960
 cce_slice_eco2,wire_length_um,349298
+cce_slice_eco3,bench_cycles,6000
+cce_slice_eco3,bench_events_per_cycle,1
+cce_slice_eco3,bench_traffic_end_ns,17067
+cce_slice_eco3,bench_traffic_start_ns,9567
+cce_slice_eco3,cell_area_um2,7534.3
+cce_slice_eco3,core_area_um2,16404.6
+cce_slice_eco3,die_area_um2,16968.8
+cce_slice_eco3,excepted_endpoints,0
+cce_slice_eco3,exceptions,2
+cce_slice_eco3,hold_slack_ns,0.012934
+cce_slice_eco3,period_ns,1.25
+cce_slice_eco3,power_mw,37.1675
+cce_slice_eco3,setup_slack_ns,0.034994
+cce_slice_eco3,synth_cells,43691
+cce_slice_eco3,timed_endpoints,37960
+cce_slice_eco3,wire_length_um,349237
 cce_top,bench_cycles,6000
 cce_top,bench_events_per_cycle,1
 cce_top,bench_traffic_end_ns,17067
@@ -98,3 +114,20 @@ cce_top_eco2,setup_slack_ns,0.060901
 cce_top_eco2,synth_cells,16598
 cce_top_eco2,timed_endpoints,23196
 cce_top_eco2,wire_length_um,376667
+cce_top_eco3,bench_cycles,6000
+cce_top_eco3,bench_events_per_cycle,1
+cce_top_eco3,bench_traffic_end_ns,17067
+cce_top_eco3,bench_traffic_start_ns,9567
+cce_top_eco3,cell_area_um2,4149.83
+cce_top_eco3,core_area_um2,169107
+cce_top_eco3,die_area_um2,172770
+cce_top_eco3,excepted_endpoints,336
+cce_top_eco3,exceptions,14
+cce_top_eco3,hold_slack_ns,0.01797
+cce_top_eco3,max_delays_ns,11.25
+cce_top_eco3,period_ns,1.25
+cce_top_eco3,power_mw,302.779
+cce_top_eco3,setup_slack_ns,0.060871
+cce_top_eco3,synth_cells,16598
+cce_top_eco3,timed_endpoints,23196
+cce_top_eco3,wire_length_um,376667
