@@ -316,14 +316,19 @@ ci: $(CI_STEPS)
 ci-kit-update: eco-kit
 
 # Bench, coverage and mutants on the RTL of release 1.2
-# The four levels' bench and mutant runs go side by side, and share the cores.
-CI_JOBS ?= 4
+# The four levels run side by side on 16 jobs in all. A mutant's runs go one after another on
+# one job, so each level gets jobs by its mutant work. The derivative's slice has about 60% of
+# its top's, but its mutant bench takes the longest to build, so it gets nearly as many jobs.
+CI_SLICE_JOBS ?= 2
+CI_TOP_JOBS ?= 3
+CI_512_SLICE_JOBS ?= 5
+CI_512_TOP_JOBS ?= 6
 
 ci-slice-function:
-	signoff run signoff/cce_slice_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_JOBS)
+	signoff run signoff/cce_slice_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_SLICE_JOBS)
 
 ci-top-function:
-	signoff run signoff/cce_top_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_JOBS)
+	signoff run signoff/cce_top_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_TOP_JOBS)
 
 # The slice through placement from release 1.0's RTL, the start of every released layout,
 # held to its floorplan and scan targets
@@ -345,10 +350,10 @@ ci-slice-eco3-synthesis: equiv-synth-slice-eco3
 # through placement held to its floorplan and proved equal to the RTL, the early
 # sign-off of both levels, and the top through placement held to its floorplan
 ci-512-slice-function: derivative-sources
-	signoff run signoff/cce_slice_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_JOBS)
+	signoff run signoff/cce_slice_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_512_SLICE_JOBS)
 
 ci-512-top-function: derivative-sources
-	signoff run signoff/cce_top_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_512_function -j $(CI_JOBS)
+	signoff run signoff/cce_top_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_512_function -j $(CI_512_TOP_JOBS)
 
 ci-512-slice-place: place-slice-512 check-slice-512 test-check-slice-512
 
