@@ -82,3 +82,33 @@ outputs carry four hold buffers that its repair added against the output
 hold budget, which the flow times against the top's registers alone. The flat
 check reads +146.4 ps of setup on the port outputs. The derivative's sign-off
 runs on these layouts are recorded in the run table.
+
+Sign-off of the rebuilt slice (run 59)
+--------------------------------------
+
+The slice of release 1.2's RTL was signed off whole on the main checkout at
+commit c17c336::
+
+    SIGNOFF FAIL cce_slice_512 (not signed off): 26 passed; failed: electrical, goals, record
+    fail slew/func/SS: 10 pins over; worst rebuffer175/A 0.3635 ns (at most 0.32)
+    fail die_area_um2: 26931 (at most 26783)
+    figures: synth_cells=72775 die_area_um2=26931 cell_area_um2=11792 power_mw=60.874
+      setup_slack_ns=0.072201 hold_slack_ns=0.01246
+
+Two misses are new. The floorplan sizes the core from the synthesized cell
+area at 54%, and release 1.2's RTL synthesizes to 72,775 cells against
+72,259, so the die came out 141.480 x 190.350 um, over the outline of the RTL
+freeze that is now a locked goal, and the top built around it is 636.120 x
+410.940 um (261,409 um2 against 260,035). The slice's flow reports no slew
+miss, while sign-off finds ten pins over 0.32 ns at SS. Both stand in
+``signoff/pending``. The run was made with ``--record`` and its ``record``
+check failed because the pending row was still listed; the figures it wrote
+into ``signoff.csv`` were taken out again, since the run did not pass. Every
+other check passed: bench (``ring_edge`` at 512 among the runs), coverage of
+100% of lines and 98.3% of branches, 30 of 30 and 18 of 20 control mutants
+(the two ring read-enable survivors of release 1.x), the netlist simulations,
+IR drop (VDD 0.288%, VSS 0.534%), equivalence and the RTL check.
+
+The top's sign-off on these layouts was started and stopped, so the top has no
+whole sign-off run with the clock branch, and the flat check stands on the
+flow's extraction only.

@@ -68,6 +68,7 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 56   both   1.2, own checks            2d9e0ed   +34.2   0    +12.9   n/a        n/a    n/a         20
 57   top    512: clock branch trial    none      +7.5    0    +11.9   n/a        0      n/a         21
 58   both   512: 1.2 RTL, flat check   81406b9   +23.5   0    +12.3   n/a        n/a    n/a         21
+59   slice  512: 1.2, sign-off FAIL    c17c336   +72.2   0    +12.5   0          0      11,792      21
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -107,7 +108,8 @@ the main checkout recorded in ``signoff.csv``, and run 56 the project's own
 checks on their layouts. Runs 57 and 58 are the derivative's clock branch:
 run 57 a trial on the top of commit 1e9eb27 whose figures are the flat
 check's on the flow's extraction, run 58 both levels rebuilt from release
-1.2's RTL with the branch, timed flat the same way.
+1.2's RTL with the branch, timed flat the same way, and run 59 the sign-off of
+its slice, which failed on the die area goal and on slew.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
