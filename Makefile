@@ -50,6 +50,9 @@ export TYPICAL_LIBERTY := $(strip $(TYPICAL_LIBS))
 # flow only as far as the outputs change. File dates play no part. An older release's copy
 # of a changed source counts under its own path in rtl/ or tb/, so that the release's
 # stages keep the sums they were built with.
+# A GDS carries the time at which it was written, so a stage that writes one clears those
+# dates, and a GDS that a later stage reads gives it the same sum in every build. The
+# clearing stays out of the sum, so that the stages of the earlier releases keep theirs.
 # $(call stage,OUTPUT,INPUT FILES,COMMAND,LOG)
 define stage
 	@mkdir -p $(dir $(1)) $(dir $(4))
@@ -61,6 +64,7 @@ define stage
 	  echo "Making $(1), log in $(4)"; \
 	  ( $(3) ) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
 	  [ -f $(1) ] || { echo "$(1) was not written"; exit 1; }; \
+	  $(if $(filter %.gds,$(1)),python3 scripts/gds_clear_dates.py $(1) >> $(4) 2>&1 || { tail -1 $(4); exit 1; };) \
 	  echo "$$sum" > $(1).inputs; \
 	fi
 endef
