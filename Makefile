@@ -232,7 +232,7 @@ handoff = rm -rf $(HANDOFF)/$(3)/$(2) && mkdir -p $(HANDOFF)/$(3)/$(2) && \
   ls $(HANDOFF)/$(3)/$(2)
 
 .PHONY: views handoff-frozen handoff-eco commit-views
-views: handoff-frozen handoff-eco handoff-eco2 handoff-eco3
+views: handoff-frozen handoff-eco handoff-eco2 handoff-eco3 handoff-512
 
 handoff-frozen: views-slice views-top
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
@@ -252,11 +252,11 @@ handoff-eco: views-slice-eco views-top-eco
 
 # Copy the abstracts and timing models into views/, after a change that moves them
 commit-views: views
-	@for configuration in frozen eco eco2 eco3; do \
-	  for level in $(SLICE) $(TOP); do \
-	    mkdir -p views/$$configuration/$$level && \
-	    cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
-	  done; \
+	@for pair in frozen:$(SLICE) frozen:$(TOP) eco:$(SLICE) eco:$(TOP) eco2:$(SLICE) eco2:$(TOP) eco3:$(SLICE) eco3:$(TOP) \
+	    512:$(SLICE_512) 512:$(TOP_512); do \
+	  configuration=$${pair%%:*}; level=$${pair#*:}; \
+	  mkdir -p views/$$configuration/$$level && \
+	  cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
 	done
 	@git status --short views
 

@@ -28,6 +28,10 @@ set spare_group {
   AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R
   AO32x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 }
+# Two flip-flops a group, for a change that needs a register, on the core clock's net
+set spare_flops {DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_clock_port clk
+set spare_flop_clock_pin CLK
 
 # Clock tree
 # Routed on M2 to M7, the trunk and the H took detours among the buses in the central

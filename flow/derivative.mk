@@ -1,6 +1,6 @@
 # 512-connection derivative
 #
-# The derivative is built from release 1.1's RTL on the late kit update's kit, with the
+# The derivative is built from release 1.2's RTL on the late kit update's kit, with the
 # released flow scripts and settings of its own. Its stages use the same sums as every
 # other stage, so a change runs on down only as far as the outputs change.
 
@@ -75,7 +75,7 @@ SLICE_512_ENV = FLOW_CONFIG=$(SLICE_512_CONFIG) BUILD_DIR=$(SLICE_512_BUILD) NET
 SLICE_512_FILES = $(SLICE_512_CONFIG) $(SLICE_CONFIG) $(SLICE_FUNC_SDC) $(PNR_FILES) $(KIT_UPDATE_FILES) $(SLOW_LIBS)
 
 .PHONY: synth-slice-512 floorplan-slice-512 pdn-slice-512 scan-slice-512 global-place-slice-512 stitch-slice-512 \
-  place-slice-512 cts-slice-512 route-slice-512 final-slice-512 views-slice-512
+  place-slice-512 cts-slice-512 route-slice-512 eco-slice-512 final-slice-512 views-slice-512
 
 # $(call slice_512_stage,OUTPUT,INPUT,SCRIPTS)
 slice_512_stage = $(call stage,$(SLICE_512_BUILD)/$(1),$(2) $(SLICE_512_FILES) $(foreach script,$(3),flow/$(script).tcl),$(foreach script,$(3),$(SLICE_512_ENV) $(PNR) flow/$(script).tcl &&) true,$(SLICE_512_BUILD)/logs/$(firstword $(3)).log)
@@ -121,8 +121,14 @@ derivative_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $
     -rd in_files="$(KIT_GDS) $(4)" -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt \
     -rd out_file=$(1)/final.gds -r $(FLOW_HOME)/util/def2stream.py
 
-final-slice-512: route-slice-512
-	$(call slice_512_stage,final.def,$(SLICE_512_BUILD)/routed.odb $(FAST_LIBS),final)
+# Repair on the routed database, from its extraction, what the flow's repair could not see:
+# the scan enable's tree under its case analysis
+eco-slice-512: route-slice-512
+	$(call slice_512_stage,eco.odb,$(SLICE_512_BUILD)/routed.odb $(FAST_LIBS),eco)
+	@cat $(SLICE_512_BUILD)/reports/eco_summary.rpt
+
+final-slice-512: eco-slice-512
+	$(call slice_512_stage,final.def,$(SLICE_512_BUILD)/eco.odb $(FAST_LIBS) flow/final.tcl,final_after_eco)
 	$(call stage,$(SLICE_512_BUILD)/final.gds,$(SLICE_512_BUILD)/final.def $(KIT_LEFS) $(KIT_GDS),$(call derivative_gds,$(SLICE_512_BUILD),$(SLICE_512)),$(SLICE_512_BUILD)/logs/gds.log)
 	@cat $(SLICE_512_BUILD)/reports/final_summary.rpt
 
@@ -160,7 +166,7 @@ SLICE_512_LEF = $(SLICE_512_VIEWS)/$(SLICE_512).lef
 SLICE_512_SLOW_LIB = $(SLICE_512_VIEWS)/$(SLICE_512)_slow.lib
 SLICE_512_FAST_LIB = $(SLICE_512_VIEWS)/$(SLICE_512)_fast.lib
 SLICE_512_TYPICAL_LIB = $(SLICE_512_VIEWS)/$(SLICE_512)_typical.lib
-TOP_512_SYNTH_ENV = DESIGN_TOP=$(TOP_512) SYNTH_DIR=$(TOP_512_BUILD)/synth SYNTH_SDC=$(TOP_FUNC_SDC) \
+TOP_512_SYNTH_ENV = DESIGN_TOP=$(TOP_512) SYNTH_DIR=$(TOP_512_BUILD)/synth SYNTH_SDC=$(TOP_512_SYNTH_SDC) \
   DESIGN_RTL="$(RTL_512)" MACRO_LIBERTY=$(SLICE_512_SLOW_LIB) BLACKBOXES=$(SLICE_512) BANNED_CELLS=$(BANNED_CELLS)
 TOP_512_ENV = FLOW_CONFIG=$(TOP_512_CONFIG) BUILD_DIR=$(TOP_512_BUILD) NETLIST=$(TOP_512_NETLIST) \
   SLICE_LEF=$(SLICE_512_LEF) SLICE_LIBERTY=$(SLICE_512_SLOW_LIB) SLICE_FAST_LIBERTY=$(SLICE_512_FAST_LIB) \
@@ -174,8 +180,12 @@ TOP_512_FILES = $(TOP_512_CONFIG) $(TOP_CONFIG) $(TOP_FUNC_SDC) $(PNR_FILES) $(K
 # $(call top_512_stage,OUTPUT,INPUT,SCRIPTS)
 top_512_stage = $(call stage,$(TOP_512_BUILD)/$(1),$(2) $(TOP_512_FILES) $(foreach script,$(3),flow/$(script).tcl),$(foreach script,$(3),$(TOP_512_ENV) $(PNR) flow/$(script).tcl &&) true,$(TOP_512_BUILD)/logs/$(firstword $(3)).log)
 
+# The top is synthesized against the functional mode with a setup margin on the core clock
+TOP_512_SYNTH_MARGIN = constraints/$(TOP_512)_synth.sdc
+TOP_512_SYNTH_SDC = $(TOP_512_BUILD)/synth_func.sdc
 synth-top-512: derivative-sources views-slice-512
-	$(call stage,$(TOP_512_NETLIST),$(RTL_512) $(TOP_FUNC_SDC) $(SYNTH_DERIVATIVE_FILES) $(BANNED_CELLS) $(SLOW_LIBS) $(SLICE_512_SLOW_LIB),$(TOP_512_SYNTH_ENV) $(SYNTH_DERIVATIVE),$(TOP_512_BUILD)/logs/synth.log)
+	$(call stage,$(TOP_512_SYNTH_SDC),$(TOP_FUNC_SDC) $(TOP_512_SYNTH_MARGIN),cat $(TOP_FUNC_SDC) $(TOP_512_SYNTH_MARGIN) > $(TOP_512_SYNTH_SDC),$(TOP_512_BUILD)/logs/synth_sdc.log)
+	$(call stage,$(TOP_512_NETLIST),$(RTL_512) $(TOP_512_SYNTH_SDC) $(SYNTH_DERIVATIVE_FILES) $(BANNED_CELLS) $(SLOW_LIBS) $(SLICE_512_SLOW_LIB),$(TOP_512_SYNTH_ENV) $(SYNTH_DERIVATIVE),$(TOP_512_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area\|^worst" $(TOP_512_BUILD)/synth/results.rpt
 
 floorplan-top-512: synth-top-512
@@ -232,6 +242,20 @@ views-top-512: final-top-512
 	$(call stage,$(TOP_512_VIEWS)/$(TOP_512)_typical.lib,$(TOP_512_VIEW_FILES) $(TYPICAL_LIBS),$(TOP_512_VIEW_ENV) CORNER=typical $(PNR) flow/top_views.tcl,$(TOP_512_BUILD)/logs/views_typical.log)
 	@ls $(TOP_512_VIEWS)
 
+# Hand-off views of both derivative levels in build/handoff/512, as for the releases; the
+# constraints by mode come from the released levels' files, which the derivative shares
+# $(call mode_sdc_512,LEVEL BUILD,LEVEL ENV,LEVEL,MODE,RELEASED LEVEL)
+mode_sdc_512 = $(call stage,$(1)/views/$(3)_$(4).sdc,$(1)/final.def $(1)/views/$(3).spef constraints/$(5)_$(4).sdc flow/mode_sdc.tcl $(PNR_FILES) $(SLOW_LIBS),$(2) MODE=$(4) MODE_SDC=constraints/$(5)_$(4).sdc $(PNR) flow/mode_sdc.tcl,$(1)/logs/sdc_$(4).log)
+
+.PHONY: handoff-512
+handoff-512: views-slice-512 views-top-512
+	$(call mode_sdc_512,$(SLICE_512_BUILD),$(SLICE_512_ENV),$(SLICE_512),func,$(SLICE))
+	$(call mode_sdc_512,$(SLICE_512_BUILD),$(SLICE_512_ENV),$(SLICE_512),shift,$(SLICE))
+	$(call mode_sdc_512,$(TOP_512_BUILD),$(TOP_512_ENV),$(TOP_512),func,$(TOP))
+	$(call mode_sdc_512,$(TOP_512_BUILD),$(TOP_512_ENV),$(TOP_512),shift,$(TOP))
+	@$(call handoff,$(SLICE_512_BUILD),$(SLICE_512),512)
+	@$(call handoff,$(TOP_512_BUILD),$(TOP_512),512)
+
 # Trial clock tree across both levels at their first placement
 # Each level's tree stage is written out with placement estimates, and the flat timing
 # check measures every flop and SRAM clock pin from the top's clock pin.
@@ -262,14 +286,14 @@ equiv-top-512: synth-top-512
 # Sign-off of the derivative, without the release bars until it is closed
 SIGNOFF_512_FLAGS ?=
 .PHONY: layouts-512 signoff-slice-512 signoff-top-512
-layouts-512: views-top-512
+layouts-512: handoff-512
 
-signoff-slice-512: views-slice-512 power-sources-512
+signoff-slice-512: handoff-512 power-sources-512
 	signoff run signoff/$(SLICE_512).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_512_FLAGS)
 
 # The top's run reads the slice's views and layout, not its sign-off run, so it goes on when
 # the slice's run has found a miss
-signoff-top-512: views-top-512 power-sources-512
+signoff-top-512: handoff-512 power-sources-512
 	signoff run signoff/$(TOP_512).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_512_FLAGS)
 
 # Draw the routed levels of the derivative

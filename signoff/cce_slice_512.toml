@@ -81,3 +81,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["cfg_data[103]"]
 reason = "bit 103 of a profile is reserved and never read; the top drives it low"
+
+[[rebuilt]]
+committed = "views/512/cce_slice_512/*.lef"
+built = "build/handoff/512/cce_slice_512/*.lef"
+
+[[rebuilt]]
+committed = "views/512/cce_slice_512/*.lib"
+built = "build/handoff/512/cce_slice_512/*.lib"

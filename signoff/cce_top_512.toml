@@ -103,3 +103,11 @@ reason = "asserted asynchronously and released through a two-flop reset synchron
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are 32-bit words, so the two byte-address bits select nothing"
+
+[[rebuilt]]
+committed = "views/512/cce_top_512/*.lef"
+built = "build/handoff/512/cce_top_512/*.lef"
+
+[[rebuilt]]
+committed = "views/512/cce_top_512/*.lib"
+built = "build/handoff/512/cce_top_512/*.lib"
