@@ -118,15 +118,17 @@ Runs
 
 Simulated times are from Verilator. Wall times are those of the sign-off
 bench check on the project's machine, one core a run, about 20 s for all
-eleven runs. The row of ``reconnect`` is from the bench check of commit
-0eebf91, and the row of ``stride`` from the bench check with release 1.1's
+eleven runs. The row of ``reconnect`` is from a run at 256 connections of the
+bench built with sign-off's simulator options, under load. At 512 connections
+the run takes 235 us of simulated time and 20 s. The row of ``stride`` is
+from the bench check with release 1.1's
 slice, in which the twelve runs took 23.6 s together. Release 1.2 folds
 ``review_time`` into ``review`` and adds ``ring_edge``, which keeps twelve runs,
 the most that sign-off's design check allows.
 
 The runs ``connections``, ``profiles``, ``reconnect`` and ``stride`` clock
-APB at 2.9 ns instead of 10 ns, because their 2,800, 860, 770 and 510
-commands would otherwise take about 400 us of simulated time. The crossing
+APB at 2.9 ns instead of 10 ns, because of their 2,800, 860, 4,360 and 510
+commands (8,710 for ``reconnect`` at 512 connections). The crossing
 is a four-phase handshake with synchronizers on both sides, so the ratio of
 the clocks changes only the latency of an access. Every other run keeps
 10 ns.
@@ -173,13 +175,16 @@ Run              What it does                                                   
                  15 while all profiles are rewritten, then every profile
                  takes targets of 2\ :sup:`10` to 2\ :sup:`22` with a round
                  trip of 2 cycles on every port
-``reconnect``    every connection of port 0 set up with a window of one         23 us     1.2 s
+``reconnect``    every connection of port 0 set up with a window of one         119 us    5.8 s
                  packet and backlogged until it holds its one grant, torn
-                 down with the backlog set, its grant returned by a send and
-                 an acknowledgment that carry no backlog update, and set up
-                 again with a window of two packets. No grant may follow
-                 until a new backlog event, which must then bring exactly
-                 two grants a connection
+                 down with the backlog set, and its grant returned by a send
+                 and an acknowledgment that carry no backlog update. Every
+                 connection of ports 1 to 7 takes a double error through
+                 inject, which the next backlog event turns into a closing
+                 connection, and then a second backlog event. Every
+                 connection of every port is set up again with a window of
+                 two packets. No grant may follow until a new backlog event,
+                 which must then bring exactly two grants a connection
 ``stride``       strides 2, 4 and 8, each with groups of 2\ :sup:`k` x M        36 us     2.0 s
                  connections (M = 1, 2, 3) and of 13, backlogged and granted
                  in turn, once with free windows and once with windows that
@@ -495,15 +500,16 @@ Check                           Judges                                          
                                 takes the youngest entry
 ``long_round_trip``             round trips of 1,200 to 17,800 cycles, and a      round trip          profiles
                                 second acknowledgment before the cut is due
-``setup_clears_backlog``        no grant on port 0 after 256 setups of closing    setup               reconnect
-                                connections with the backlog set, until a new
-                                backlog event
+``setup_clears_backlog``        no grant on any port after the setups of its      setup               reconnect
+                                closing connections with the backlog set, until
+                                a new backlog event
 ``backlog_after_setup``         exactly the new window's two grants a connection  setup               reconnect
                                 after that event
-``reconnect_*``                 one grant a connection before the teardowns,      setup               reconnect
-                                backlog still set and nothing pending before the
+``reconnect_*``                 one grant a connection of port 0 before the       setup               reconnect
+                                teardowns, every connection closing with the
+                                backlog set and nothing pending before the
                                 second setups, queries of connections 0 and 255
-                                with backlog 0
+                                of port 0 and 255 of port 7 with backlog 0
 ``sample_share``                every acknowledged connection has samples, at a   D1                  stride
                                 share within the bound of its group
 ``held_grants``                 fewer than 0.48 grants a cycle in a held group    D1                  stride
@@ -543,10 +549,11 @@ connection's share far from 1.0 over 32 x 2\ :sup:`k` packets, and on release
 
 A teardown and a second setup with the backlog set cost two commands a
 connection, so ``connections`` takes 32 connections a port through them,
-which is every connection number on some port. ``reconnect`` takes all 256
-connections of port 0 through them, because slice 0 holds the mutants of the
-slice-level check. The other seven slices see the case on their 32
-connections of ``connections`` only. The floor chain of
+which is every connection number on some port. ``reconnect`` takes every
+connection of port 0 through them. On ports 1 to 7 it closes every connection
+with a double error instead, one command where a setup and a teardown take
+two, so that every connection of every slice meets a setup with its backlog
+bit set. The floor chain of
 ``profiles`` needs a query of its own and runs only on the profile's own
 port.
 

@@ -65,7 +65,134 @@
    endfunction
 --- a/tb/cce_tb.sv
 +++ b/tb/cce_tb.sv
-@@ -3035,656 +3035,6 @@
+@@ -2314,32 +2314,13 @@
+     check_all_counters("counters");
+   endtask
+ 
+-  // setup of a closing connection with the backlog set
+-
+-  // Two bits of the stored word inverted, which no correction can mend.
+-  localparam bit [31:0] RECONNECT_DOUBLE_ERROR = 32'(5 | (64 << 7) | (1 << 14));
+-
+-  // Close every connection of a port by a double error, which takes one command where a setup and a teardown
+-  // take two. The first backlog event meets the error and closes the connection. The second sets the backlog
+-  // bit of the closing connection.
+-  task automatic reconnect_close_by_error(input int p);
+-    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-      quick_command(p, OP_INJECT, conn, RECONNECT_DOUBLE_ERROR, '0, STATUS_DONE, "reconnect_inject");
+-    end
+-    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-      scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+-    end
+-    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-      scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+-    end
+-  endtask
++  // teardown with the backlog set, then setup again
+ 
+   task automatic test_reconnect();
+     bit [22:0] granted_sequence [CONNECTIONS];
+-    int granted_before [PORTS][CONNECTIONS];
+-    int grants_before [PORTS];
+-    int first_granted;
++    int granted_before [CONNECTIONS];
+     longint setup_done;
++    longint total_before;
+     int index;
+     start_up(100.0, 100.0);
+     commit_profile(1, make_profile(100000, 16, 64, 64, packets(1), packets(8)), "profile_commit");
+@@ -2372,68 +2353,42 @@
+       scheduler[0].push(make_event(KIND_SEND, conn, granted_sequence[conn], 0));
+       scheduler[0].push(make_event(KIND_ACK, conn, granted_sequence[conn], 1));
+     end
+-
+-    // close the other ports' connections with the backlog set
+-    for (int p = 1; p < PORTS; p++) begin
+-      reconnect_close_by_error(p);
+-      $display("reconnect: port %0d closed by double errors at %0t", p, $time);
+-    end
+-    for (int p = 0; p < PORTS; p++) begin
+-      wait_port_quiet(p);
+-    end
++    wait_port_quiet(0);
+     wait_cycles(16);
+-    for (int p = 0; p < PORTS; p++) begin
+-      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-        check(model[p].connection[conn].state == STATE_CLOSING && model[p].backlog[conn] &&
+-              model[p].pending[conn] == 0, "reconnect_closing",
+-              $sformatf("port %0d connection %0d: state %0d backlog %0b pending %0d before the second setup", p, conn,
+-                        model[p].connection[conn].state, model[p].backlog[conn], model[p].pending[conn]));
+-      end
++    for (int conn = 0; conn < CONNECTIONS; conn++) begin
++      check(model[0].backlog[conn] && model[0].pending[conn] == 0, "reconnect_closing",
++            $sformatf("connection %0d: backlog %0b pending %0d before the second setup", conn, model[0].backlog[conn],
++                      model[0].pending[conn]));
+     end
+-    $display("reconnect: %0d connections of %0d ports closing with the backlog set at %0t", CONNECTIONS, PORTS, $time);
++    $display("reconnect: %0d connections closing with the backlog set at %0t", CONNECTIONS, $time);
+ 
+     // set up again, with no backlog event
+-    for (int p = 0; p < PORTS; p++) begin
+-      grants_before[p] = scheduler[p].grants.size();
+-    end
+-    for (int p = 0; p < PORTS; p++) begin
+-      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-        quick_command(p, OP_SETUP, conn, 32'(packets(2)), 32'd1, STATUS_DONE, "reconnect_setup_again");
+-      end
++    total_before = scheduler[0].granted_total;
++    for (int conn = 0; conn < CONNECTIONS; conn++) begin
++      quick_command(0, OP_SETUP, conn, 32'(packets(2)), 32'd1, STATUS_DONE, "reconnect_setup_again");
+     end
+     setup_done = cycle;
+     query(0, 0, "reconnect_query");
+     query(0, CONNECTIONS - 1, "reconnect_query");
+-    query(PORTS - 1, CONNECTIONS - 1, "reconnect_query");
+     wait_cycles(64);
+-    for (int p = 0; p < PORTS; p++) begin
+-      first_granted = -1;
+-      if (scheduler[p].grants.size() > grants_before[p]) begin
+-        first_granted = int'(scheduler[p].grants[grants_before[p]].connection);
+-      end
+-      check(scheduler[p].grants.size() == grants_before[p], "setup_clears_backlog",
+-            $sformatf("port %0d: %0d grants after the second setups and before any backlog event, the first to connection %0d",
+-                      p, scheduler[p].grants.size() - grants_before[p], first_granted));
+-    end
+-    $display("reconnect: no grant on any port in the %0d cycles after the last setup", cycle - setup_done);
++    check(scheduler[0].granted_total == total_before, "setup_clears_backlog",
++          $sformatf("%0d grants after the second setups and before any backlog event",
++                    scheduler[0].granted_total - total_before));
++    $display("reconnect: no grant in the %0d cycles after the setups", cycle - setup_done);
+ 
+     // a new backlog event brings the new window's two grants
+-    for (int p = 0; p < PORTS; p++) begin
+-      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-        granted_before[p][conn] = scheduler[p].granted_count[conn];
+-        scheduler[p].push(make_event(KIND_BACKLOG, conn, '0, 0));
+-      end
++    for (int conn = 0; conn < CONNECTIONS; conn++) begin
++      granted_before[conn] = scheduler[0].granted_count[conn];
++      scheduler[0].push(make_event(KIND_BACKLOG, conn, '0, 0));
+     end
+-    for (int p = 0; p < PORTS; p++) begin
+-      wait_windows_full(p, 0, CONNECTIONS - 1);
+-      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+-        check(scheduler[p].granted_count[conn] - granted_before[p][conn] == 2, "backlog_after_setup",
+-              $sformatf("port %0d connection %0d: %0d grants after the backlog event, expected 2", p, conn,
+-                        scheduler[p].granted_count[conn] - granted_before[p][conn]));
+-      end
++    wait_windows_full(0, 0, CONNECTIONS - 1);
++    for (int conn = 0; conn < CONNECTIONS; conn++) begin
++      check(scheduler[0].granted_count[conn] - granted_before[conn] == 2, "backlog_after_setup",
++            $sformatf("connection %0d: %0d grants after the backlog event, expected 2", conn,
++                      scheduler[0].granted_count[conn] - granted_before[conn]));
+     end
+     $display("reconnect: every connection granted its window after the backlog event at %0t", $time);
+-    check_all_counters("counters");
++    check_counters(0, "counters");
+   endtask
+ 
+   // every profile row and round trip
+@@ -3080,550 +3035,6 @@
      end
    endtask
  
@@ -86,112 +213,6 @@
 -  int edge_samples;
 -  int edge_cuts;
 -  int edge_broken;
--
--  // grants, sends and acknowledgments of one case as the port's scheduler reports them
--  class edge_record;
--    int        stride;
--    int        first;
--    int        size;
--    int        grant_index;
--    int        accept_index;
--    int        grants;
--    int        sends;
--    int        acks;
--    int        stray;
--    bit [22:0] last_granted;
--    longint    last_stage_d;
--    longint    ack_stage_d;
--    bit        ack_overwritten;
--    bit [22:0] ack_writer;
--    longint    ack_written;
--    int        in_flight [];
--    bit [22:0] outstanding [$];
--    int        owner [bit [22:0]];
--    longint    sent [bit [22:0]];
--    bit [22:0] writer [int];
--    longint    written [int];
--
--    function new(int k, int first_connection, int connections, cce_port_scheduler port);
--      stride = k;
--      first = first_connection;
--      size = connections;
--      grant_index = port.grants.size();
--      accept_index = port.accepts.size();
--      grants = 0;
--      sends = 0;
--      acks = 0;
--      stray = 0;
--      last_stage_d = 0;
--      ack_stage_d = 0;
--      ack_overwritten = 1'b0;
--      in_flight = new[connections];
--    endfunction
--
--    function int slot_of(bit [22:0] sequence_number);
--      return int'((sequence_number >> stride) & 23'd511);
--    endfunction
--
--    // send every new grant at once and note the stage D cycle of every event taken
--    function void take(cce_port_scheduler port);
--      grant_record_t grant;
--      accept_record_t taken;
--      longint stage_d;
--      int index;
--      while (grant_index < port.grants.size()) begin
--        grant = port.grants[grant_index];
--        grant_index++;
--        index = grant.connection - first;
--        if (index < 0 || index >= size) begin
--          stray++;
--          continue;
--        end
--        outstanding.push_back(grant.sequence_number);
--        owner[grant.sequence_number] = index;
--        last_granted = grant.sequence_number;
--        grants++;
--        port.push(make_event(KIND_SEND, grant.connection, grant.sequence_number, 0));
--      end
--      while (accept_index < port.accepts.size()) begin
--        taken = port.accepts[accept_index];
--        accept_index++;
--        stage_d = (taken.cycle + 1 > last_stage_d + 1) ? taken.cycle + 1 : last_stage_d + 1;
--        last_stage_d = stage_d;
--        index = int'(taken.ev.connection) - first;
--        if (index < 0 || index >= size) begin
--          continue;
--        end
--        if (taken.ev.kind == KIND_SEND) begin
--          sends++;
--          in_flight[index]++;
--          sent[taken.ev.sequence_number] = stage_d;
--          if (sequence_sampled(taken.ev.sequence_number, stride)) begin
--            writer[slot_of(taken.ev.sequence_number)] = taken.ev.sequence_number;
--            written[slot_of(taken.ev.sequence_number)] = stage_d;
--          end
--        end else if (taken.ev.kind == KIND_ACK) begin
--          acks++;
--          ack_stage_d = stage_d;
--          ack_overwritten = sequence_sampled(taken.ev.sequence_number, stride) &&
--                            writer.exists(slot_of(taken.ev.sequence_number)) &&
--                            writer[slot_of(taken.ev.sequence_number)] != taken.ev.sequence_number;
--          if (ack_overwritten) begin
--            ack_writer = writer[slot_of(taken.ev.sequence_number)];
--            ack_written = written[slot_of(taken.ev.sequence_number)];
--          end
--          in_flight[index] = (in_flight[index] > int'(taken.ev.count)) ? in_flight[index] - int'(taken.ev.count) : 0;
--        end
--      end
--    endfunction
--
--    // name the writer of the last acknowledgment's slot when a sampled sequence found another sequence's entry
--    function string slot_note(bit [22:0] sequence_number);
--      if (!ack_overwritten) begin
--        return "";
--      end
--      return $sformatf(" (slot %0d last written by sequence %0d of connection %0d, %0d cycles before)",
--                       slot_of(sequence_number), ack_writer, first + owner[ack_writer], ack_stage_d - ack_written);
--    endfunction
--  endclass
 -
 -  // Strings are built by functions only, because the simulator keeps string locals of a waiting task in one copy
 -  // for every caller.
@@ -722,7 +743,7 @@
    // test selection
    initial begin
      timebase = new();
-@@ -3759,12 +3109,9 @@
+@@ -3698,12 +3109,9 @@
          watchdog_ns = 80000.0;
          test_config();
        end
@@ -736,7 +757,16 @@
        end
        "review_time": begin
          watchdog_ns = 20000.0;
-@@ -3798,11 +3145,6 @@
+@@ -3722,7 +3130,7 @@
+       end
+       "reconnect": begin
+         apb_half_ns = 1.45;
+-        watchdog_ns = 1000.0 * real'(CONNECTIONS);
++        watchdog_ns = 80000.0;
+         test_reconnect();
+       end
+       "profiles": begin
+@@ -3737,11 +3145,6 @@
          watchdog_ns = 80000.0 + 80.0 * real'(coverage_packets);
          test_stride();
        end

@@ -327,4 +327,112 @@ package cce_tb_traffic_pkg;
     endfunction
   endclass
 
+  // Grants, sends and acknowledgments of one case of the ring_edge run, as the port's scheduler reports them.
+  // The class stands in the package rather than the bench module, where it made every build of the bench take
+  // about 2.7 times as long (6.2 against 2.3 minutes for one build).
+  class edge_record;
+    int        stride;
+    int        first;
+    int        size;
+    int        grant_index;
+    int        accept_index;
+    int        grants;
+    int        sends;
+    int        acks;
+    int        stray;
+    bit [22:0] last_granted;
+    longint    last_stage_d;
+    longint    ack_stage_d;
+    bit        ack_overwritten;
+    bit [22:0] ack_writer;
+    longint    ack_written;
+    int        in_flight [];
+    bit [22:0] outstanding [$];
+    int        owner [bit [22:0]];
+    longint    sent [bit [22:0]];
+    bit [22:0] writer [int];
+    longint    written [int];
+
+    function new(int k, int first_connection, int connections, cce_port_scheduler port);
+      stride = k;
+      first = first_connection;
+      size = connections;
+      grant_index = port.grants.size();
+      accept_index = port.accepts.size();
+      grants = 0;
+      sends = 0;
+      acks = 0;
+      stray = 0;
+      last_stage_d = 0;
+      ack_stage_d = 0;
+      ack_overwritten = 1'b0;
+      in_flight = new[connections];
+    endfunction
+
+    function int slot_of(bit [22:0] sequence_number);
+      return int'((sequence_number >> stride) & 23'd511);
+    endfunction
+
+    // send every new grant at once and note the stage D cycle of every event taken
+    function void take(cce_port_scheduler port);
+      grant_record_t grant;
+      accept_record_t taken;
+      longint stage_d;
+      int index;
+      while (grant_index < port.grants.size()) begin
+        grant = port.grants[grant_index];
+        grant_index++;
+        index = grant.connection - first;
+        if (index < 0 || index >= size) begin
+          stray++;
+          continue;
+        end
+        outstanding.push_back(grant.sequence_number);
+        owner[grant.sequence_number] = index;
+        last_granted = grant.sequence_number;
+        grants++;
+        port.push(make_event(KIND_SEND, grant.connection, grant.sequence_number, 0));
+      end
+      while (accept_index < port.accepts.size()) begin
+        taken = port.accepts[accept_index];
+        accept_index++;
+        stage_d = (taken.cycle + 1 > last_stage_d + 1) ? taken.cycle + 1 : last_stage_d + 1;
+        last_stage_d = stage_d;
+        index = int'(taken.ev.connection) - first;
+        if (index < 0 || index >= size) begin
+          continue;
+        end
+        if (taken.ev.kind == KIND_SEND) begin
+          sends++;
+          in_flight[index]++;
+          sent[taken.ev.sequence_number] = stage_d;
+          if (sequence_sampled(taken.ev.sequence_number, stride)) begin
+            writer[slot_of(taken.ev.sequence_number)] = taken.ev.sequence_number;
+            written[slot_of(taken.ev.sequence_number)] = stage_d;
+          end
+        end else if (taken.ev.kind == KIND_ACK) begin
+          acks++;
+          ack_stage_d = stage_d;
+          ack_overwritten = sequence_sampled(taken.ev.sequence_number, stride) &&
+                            writer.exists(slot_of(taken.ev.sequence_number)) &&
+                            writer[slot_of(taken.ev.sequence_number)] != taken.ev.sequence_number;
+          if (ack_overwritten) begin
+            ack_writer = writer[slot_of(taken.ev.sequence_number)];
+            ack_written = written[slot_of(taken.ev.sequence_number)];
+          end
+          in_flight[index] = (in_flight[index] > int'(taken.ev.count)) ? in_flight[index] - int'(taken.ev.count) : 0;
+        end
+      end
+    endfunction
+
+    // name the writer of the last acknowledgment's slot when a sampled sequence found another sequence's entry
+    function string slot_note(bit [22:0] sequence_number);
+      if (!ack_overwritten) begin
+        return "";
+      end
+      return $sformatf(" (slot %0d last written by sequence %0d of connection %0d, %0d cycles before)",
+                       slot_of(sequence_number), ack_writer, first + owner[ack_writer], ack_stage_d - ack_written);
+    endfunction
+  endclass
+
 endpackage
