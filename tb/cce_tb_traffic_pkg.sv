@@ -327,9 +327,7 @@ package cce_tb_traffic_pkg;
     endfunction
   endclass
 
-  // Grants, sends and acknowledgments of one case of the ring_edge run, as the port's scheduler reports them.
-  // The class stands in the package rather than the bench module, where it made every build of the bench take
-  // about 2.7 times as long (6.2 against 2.3 minutes for one build).
+  // grants, sends and acknowledgments of one ring_edge case, as the port's scheduler reports them
   class edge_record;
     int        stride;
     int        first;
