@@ -174,10 +174,15 @@ the new cells and their wires reach change with it.
 ``cce_top_512`` is the same engine built for 512 connections a port, with
 eight ``cce_slice_512`` slices. Its ports, clocks, resets, port budgets,
 register map and software sequence are those of ``cce_top`` above, and
-connection numbers run from 0 to 511 on each port. It is not signed off. Its
-layouts come from a first full pass (runs/, record 18), and the README's
-section on the derivative gives its sign-off state and open items. Release 1.2
-is the block to integrate.
+connection numbers run from 0 to 511 on each port. Its pins stand where the
+top's do, on a larger die: the port groups on the north and south edges over
+their slices, the clock, resets, APB and scan ports on the west edge. The
+README's section on the derivative gives its sign-off state and open items,
+and release 1.2 stays the block to integrate until the derivative is
+released. ``make views`` writes its hand-off views into ``build/handoff/512``
+(GDS, LEF abstract, Liberty at SS, TT and FF, netlist, parasitics by corner
+and constraints by mode), and the abstracts and Liberty models are committed
+in ``views/512``.
 
 =============================  ==================================  ====================================
 Figure                         ``cce_top``, release 1.2            ``cce_top_512``
@@ -189,6 +194,9 @@ SRAMs                          48, six a slice                     80, ten a sli
 SRAM clock pins                96                                  160
 SRAM power at 5 mW each        240 mW                              400 mW
 Spare cells                    none                                45 groups a slice, 60 in the top
+Spare flip-flops               none                                90 a slice, 80 in the top
+Clock pin latency, SS          see ``views/eco3``                  446 to 504 ps (min to max tree path)
+Clock pin latency, FF          see ``views/eco3``                  304 to 354 ps
 Kit                            late kit update by ECO              late kit update from synthesis
 =============================  ==================================  ====================================
 
@@ -196,9 +204,9 @@ The SRAM power rests on the same assumption of 5 mW a SRAM as release 1.x, and
 the IR-drop limits are those of release 1.x. The clock limits are also the
 same (600 ps of insertion delay and 100 ps of skew at the slow corner), but
 the split between the levels differs. The top's trunk runs on M6 and M7 and
-reaches the slice clock pins in about 325 ps routed, the root delay lifted
-after routing, and the slice's tree takes 240 ps (Sandfly-CCE specification,
-section Clock split). The top's own registers take their clock through a
+reaches the slice clock pins in about 315 ps routed, the root delay lifted
+after routing, and the slice's tree takes 181 to 232 ps by its Liberty model
+at SS (Sandfly-CCE specification, section Clock split). The top's own registers take their clock through a
 branch of the trunk's make-up, so that they stay balanced with the slices at
 every corner.
 
@@ -207,10 +215,17 @@ one packet a connection. In step 2 of the typical start, set the stride from
 the packets that the port can have outstanding, by the table in the
 Sandfly-CCE specification, section Sample stride at 512 connections.
 
-The derivative holds groups of spare gates at both levels, each with a tie
+The latencies are those of the top's Liberty model for a clock slew of 0 to
+20 ps at the pin, from the clock pin to the earliest and the latest register
+of the top and the slices.
+
+The derivative holds groups of spare cells at both levels, each with a tie
 cell that holds its inputs low (Sandfly-CCE specification, section Spare
 cells). A change of combinational logic can then be made in the metal and via
-layers alone. The spare gates near the change are cut from their tie net and
-wired into the logic, and the base layers stay as they are. A change that
-needs a new register cannot be made from spares and still needs the base
+layers alone: the spare gates near the change are cut from their tie net and
+wired into the logic, and the base layers stay as they are. Each group with
+room also holds two spare flip-flops whose clock pins are already on the
+clock tree, so a change that needs up to two registers in one place is made
+the same way, with D cut from the tie net. A register with a reset, or more
+registers in one place than the groups near it hold, still needs the base
 layers.

@@ -821,18 +821,29 @@ Spare cells
 Both levels of the derivative hold spare cells, which release 1.x does not. A
 group holds 17 RVT gates, none of them banned (two INVx1, INVx2, two NAND2x1,
 two NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AO21x1, OA21x2, AO22x1, OA22x2,
-AO32x1 and BUFx2), and one TIELOx1 tie cell that ties all inputs of the group
-low. After global placement a script places a group at each point of a 20 um
-square grid over the core that is clear of the SRAM and slice halos. The
-groups are then legalized and marked do-not-touch.
+AO32x1 and BUFx2), two DFFHQNx1 RVT flip-flops, and one TIELOx1 tie cell that
+ties all inputs of the group low but the flip-flops' clock pins. Those are on
+the clock port's net, so that clock-tree synthesis takes them as sinks: a
+spare flip-flop is then ready for an ECO with no clock to route, and none is
+an unclocked register, which sign-off's constraint check would not pass.
+After global placement a script places a group at each point of a 20 um
+square grid over the core that is clear of the SRAM and slice halos. A group
+is 6.21 um wide with its gates alone and 8.37 um with its flip-flops, and a
+point with room for the gates but not for the flip-flops gets a group
+without them. The groups are then legalized and marked do-not-touch.
 
-=================  ======  =====  =========  ============================================
-Level              Groups  Gates  Tie cells  Where
-=================  ======  =====  =========  ============================================
-``cce_slice_512``  45      765    45         the logic between the SRAM columns
-``cce_top_512``    60      1,020  60         40 in the west region, the rest in the
-                                             channels and edge strips
-=================  ======  =====  =========  ============================================
+=================  ======  =====  ===========  =========  ==========================================
+Level              Groups  Gates  Flip-flops   Tie cells  Where
+=================  ======  =====  ===========  =========  ==========================================
+``cce_slice_512``  45      765    90           45         the logic between the SRAM columns
+``cce_top_512``    60      1,020  80           60         40 in the west region, with
+                                                          flip-flops, and 20 in the channel
+                                                          between slice columns 2 and 3, without
+=================  ======  =====  ===========  =========  ==========================================
+
+In the top's channel between slice columns 2 and 3 the grid points stand
+3.44 um from the halo of slice 3, short of the 4.19 um that half a group with
+flip-flops needs, so those 20 groups hold gates only.
 
 The groups are sized by the functional fix of release 1.1, which added 89
 cells (17 AO32, 10 full adders, 9 AND2, 8 XOR2, 8 inverters, 5 OR2, 5 AO21, 4
@@ -840,9 +851,10 @@ XNOR2 and single cells of other kinds). On a 20 um grid any point of the logic
 away from the edges has at least 8 groups (136 gates) within 35 um and at
 least 12 (204 gates) within 43 um. A change of that size can therefore be made
 from spares within a short wire of its pins, with cells that a group lacks,
-such as the full adder, built from several spare gates. Spare cells are
-combinational only, and a change that needs a new register still needs the
-base layers.
+such as the full adder, built from several spare gates. A change that needs
+a register takes a spare flip-flop, up to two a group. The spare flip-flops
+have no reset and are on no scan chain, so a register with a reset, or one
+that must be scanned, still needs the base layers.
 
 Clock split
 ~~~~~~~~~~~

@@ -660,6 +660,26 @@ contents of both SRAMs and every register of the slice other than the mutated
 SRAM's read output are equal in both designs in every cycle, and no port can
 differ.
 
+Derivative
+~~~~~~~~~~
+
+The derivative's slice draws the same two ring mutants as mutants 95 and 106
+(SRAM 1's enable stuck at ``read_slot[8]``, SRAM 0's at ``read_enable``).
+``cce_timestamp_ring`` has no parameter that depends on the connection count,
+and ``capture``, ``read_select`` and ``read_entry`` are formed in
+``cce_slice`` as above, so the argument of mutants 97 and 102 holds word for
+word at 512 connections and no port can see them.
+
+The derivative's top drew a mutant of the same kind as the top's mutant 108,
+the setup's clear of one connection's backlog bit removed, in a slice other
+than slice 0, where ``reconnect`` then looked. ``reconnect`` now takes every
+connection of every port through a setup that meets a set backlog bit, and
+fails on each hand-made copy of that mutant: connections 0, 255, 256 and 511
+in every slice, connection 300 in slice 5 and 511 in slice 7 at 512
+connections, and connections 17 and 255 in slices 5 and 7 at 256, each first
+with ``grant_stream`` on the port of the mutated slice and then with
+``setup_clears_backlog``.
+
 Sampling rule
 ~~~~~~~~~~~~~
 
