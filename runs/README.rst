@@ -69,6 +69,18 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 57   top    512: clock branch trial    none      +7.5    0    +11.9   n/a        0      n/a         21
 58   both   512: 1.2 RTL, flat check   81406b9   +23.5   0    +12.3   n/a        n/a    n/a         21
 59   slice  512: 1.2, sign-off FAIL    c17c336   +72.2   0    +12.5   0          0      11,792      21
+60   slice  1.2 release, PASS          ce594b4   +35.0   0    +12.9   0          0      7,534       23
+61   top    1.2 release, PASS          ce594b4   +60.9   0    +18.0   0          0      4,150       23
+62   both   1.2 release, own checks    ce594b4   +34.2   0    +12.9   n/a        n/a    n/a         23
+63   slice  512: release run, OPEN     ce594b4   +72.2   0    +12.5   0          0      11,792      23
+64   top    512: release run, OPEN     ce594b4   +36.5   0    +17.8   0          0      4,265       23
+65   slice  512: outline, slew         b09e02f   n/a     n/a  n/a     n/a        n/a    n/a         22
+66   top    512: no synthesis margin   none      -5.3    <0   +6.2    0          0      n/a         22
+67   top    512: margin, spares row    none      +45.6   0    +17.7   0          0      n/a         22
+68   top    512: spares stacked        none      -39.0   <0   +17.6   0          0      n/a         22
+69   both   512: closing layout, flat  b09e02f   +59.0   0    +9.4    n/a        n/a    n/a         22
+70   slice  512: closing, --only       b09e02f   +69.4   0    +12.7   n/a        n/a    11,838      22
+71   top    512: closing, --only       b09e02f   +52.7   0    +17.2   n/a        n/a    4,264       22
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -110,6 +122,17 @@ run 57 a trial on the top of commit 1e9eb27 whose figures are the flat
 check's on the flow's extraction, run 58 both levels rebuilt from release
 1.2's RTL with the branch, timed flat the same way, and run 59 the sign-off of
 its slice, which failed on the die area goal and on slew.
+
+Runs 60 to 64 are release 1.2's ``make signoff`` with the release bars from a
+clean checkout of commit ce594b4 (record 23); runs 63 and 64 are the
+derivative's runs in it, on the record 21 layout, and their own checks. Runs
+65 to 74 close the derivative on the main checkout (record 22). Run 65 is
+sign-off's electrical check alone on the slice held to its outline, runs 66
+to 68 the flow's figures of three tops that were not kept (TNS below zero
+where marked), run 69 the closing layout with the flat check on the flow's
+extraction, runs 70 and 71 sign-off runs of it with ``--only``, runs 72 and 73
+its whole sign-off runs recorded in ``signoff.csv``, and run 74 the own
+checks on their parasitics.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.

@@ -15,6 +15,22 @@ cce_slice,setup_slack_ns,0.070033
 cce_slice,synth_cells,43692
 cce_slice,timed_endpoints,37960
 cce_slice,wire_length_um,347694
+cce_slice_512,bench_cycles,6000
+cce_slice_512,bench_events_per_cycle,1
+cce_slice_512,bench_traffic_end_ns,17067
+cce_slice_512,bench_traffic_start_ns,9567
+cce_slice_512,cell_area_um2,11838.1
+cce_slice_512,core_area_um2,26072.5
+cce_slice_512,die_area_um2,26782.6
+cce_slice_512,excepted_endpoints,0
+cce_slice_512,exceptions,2
+cce_slice_512,hold_slack_ns,0.01273
+cce_slice_512,period_ns,1.25
+cce_slice_512,power_mw,60.6597
+cce_slice_512,setup_slack_ns,0.069415
+cce_slice_512,synth_cells,72775
+cce_slice_512,timed_endpoints,53964
+cce_slice_512,wire_length_um,593565
 cce_slice_eco,bench_cycles,6000
 cce_slice_eco,bench_events_per_cycle,1
 cce_slice_eco,bench_traffic_end_ns,17067
