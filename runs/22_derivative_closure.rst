@@ -130,5 +130,60 @@ spare flip-flops have no counterpart in the RTL, and the equivalence proof of
 the placed slice drops them with the other spare cells (2,813 instances
 dropped from the netlist, exit 0, ``make equiv-placed-slice-512``).
 
-Not run here: the whole sign-off runs with ``--record`` and the own checks on
-sign-off's parasitics, which the following runs give.
+Whole sign-off runs and own checks (runs 72 to 74)
+--------------------------------------------------
+
+Both levels of the closing layout were then signed off on the main checkout
+with ``--record``, which wrote their figures into ``runs/signoff.csv``::
+
+    SIGNOFF PASS cce_slice_512: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS cce_top_512: 30 passed; not applicable: frozen, antenna, faults, record
+
+=============================  ==================  ==================
+Figure                         ``cce_slice_512``   ``cce_top_512``
+=============================  ==================  ==================
+Setup slack, SS                +69.4 ps            +52.7 ps
+Hold slack, FF                 +12.7 ps            +17.2 ps
+Die area                       26,782.6 um2        260,034.0 um2
+Power (workload)               60.66 mW            491.25 mW
+Static IR drop (worst rail)    0.389%              1.679%
+Mutants caught, all / control  100% / 90%          100% / 100%
+Bench runs, in all             77 s                78 s
+Sign-off run, wall time        41 min              50 min
+=============================  ==================  ==================
+
+The slice's two survivors are the ring read-enable mutants 95 and 106, whose
+reason is written out in Sandfly-CCE verification, section Derivative. The
+top caught all its mutants, mutant 98 of the release run among them. The
+longer ``reconnect`` run takes the bench to 77 and 78 s, which sign-off notes
+as over the 40 s that keeps its gate-level and mutant runs short.
+
+The own checks on the sign-off runs' netlists and parasitics, with the
+crossing load (``make check-512``):
+
+=====================================  ========================================
+Check                                  Result
+=====================================  ========================================
+Flat setup at SS, hold at FF           +48.4 ps, +12.0 ps
+Skew at SS, at FF                      34.0 ps, 33.1 ps
+Latest sink at SS                      504.0 ps
+Port inputs setup, SS                  +21.7 ps
+Port outputs hold, FF                  +45.2 ps
+IR sum, slice + top                    VDD 0.372% + 1.603% = 1.975%,
+                                       VSS 0.389% + 1.679% = 2.068%
+Cells, SLVT share                      slice 3.3%, top 16.2% (routed)
+Scan shift                             every chain of both levels
+Four-state run                         2,812 checks, none with X or Z
+Banned instances                       0 at both levels
+Spare cells                            45 groups, 765 gates, 90 flip-flops;
+                                       60 groups, 1,020 gates, 80 flip-flops
+=====================================  ========================================
+
+The IR sum was first run while the top's sign-off run was still going and
+failed on its missing report, as it must; it passed once the report was
+written. The derivative's self-test (``make check-512-selftest``) was run on
+the record 21 layouts in release 1.2's release run (record 23), and on these
+layouts as listed in the README.
+
+Not run: a ``make signoff`` from a clean checkout with the release bars on
+the derivative (release 1.3).

@@ -81,6 +81,9 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 69   both   512: closing layout, flat  b09e02f   +59.0   0    +9.4    n/a        n/a    n/a         22
 70   slice  512: closing, --only       b09e02f   +69.4   0    +12.7   n/a        n/a    11,838      22
 71   top    512: closing, --only       b09e02f   +52.7   0    +17.2   n/a        n/a    4,264       22
+72   slice  512: closing, PASS         f374bbc   +69.4   0    +12.7   0          0      11,838      22
+73   top    512: closing, PASS         735d5c4   +52.7   0    +17.2   0          0      4,264       22
+74   both   512: closing, own checks   735d5c4   +48.4   0    +12.0   n/a        n/a    n/a         22
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the

@@ -96,6 +96,23 @@ cce_top,setup_slack_ns,0.088476
 cce_top,synth_cells,16598
 cce_top,timed_endpoints,23196
 cce_top,wire_length_um,376611
+cce_top_512,bench_cycles,6000
+cce_top_512,bench_events_per_cycle,1
+cce_top_512,bench_traffic_end_ns,17067
+cce_top_512,bench_traffic_start_ns,9567
+cce_top_512,cell_area_um2,4263.83
+cce_top_512,core_area_um2,255541
+cce_top_512,die_area_um2,260034
+cce_top_512,excepted_endpoints,336
+cce_top_512,exceptions,14
+cce_top_512,hold_slack_ns,0.017242
+cce_top_512,max_delays_ns,11.25
+cce_top_512,period_ns,1.25
+cce_top_512,power_mw,491.25
+cce_top_512,setup_slack_ns,0.052686
+cce_top_512,synth_cells,16590
+cce_top_512,timed_endpoints,23196
+cce_top_512,wire_length_um,367156
 cce_top_eco,bench_cycles,6000
 cce_top_eco,bench_events_per_cycle,1
 cce_top_eco,bench_traffic_end_ns,17067
