@@ -180,10 +180,10 @@ Spare cells                            45 groups, 765 gates, 90 flip-flops;
 =====================================  ========================================
 
 The IR sum was first run while the top's sign-off run was still going and
-failed on its missing report, as it must; it passed once the report was
-written. The derivative's self-test (``make check-512-selftest``) was run on
-the record 21 layouts in release 1.2's release run (record 23), and on these
-layouts as listed in the README.
+failed on its missing report, as it must. Run again after both sign-off
+runs, ``make check-512`` passed every part. The derivative's self-test (``make check-512-selftest``) passed on
+these layouts: each of its 18 planted faults, the nine spare-cell cases among
+them, failed its check for the planted reason.
 
 Not run: a ``make signoff`` from a clean checkout with the release bars on
 the derivative (release 1.3).
