@@ -383,7 +383,7 @@ print-ci-steps:
 # part runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS = --release applies the release bars.
 # The 512-connection derivative is built and signed off in the same run, after release
-# 1.2, without the release bars (SIGNOFF_512_FLAGS), since its first pass is not closed.
+# 1.2, with the same bars (SIGNOFF_512_FLAGS follows SIGNOFF_FLAGS).
 # The layouts, and every other file that both branches read, are built first, the ECO
 # chain and the derivative side by side on THREADS cores each. The sign-off runs and the
 # checks that read them then go one after another, and beside them the proofs, the

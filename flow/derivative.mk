@@ -283,8 +283,8 @@ equiv-placed-slice-512: place-slice-512
 equiv-top-512: synth-top-512
 	$(call equivalence,$(TOP_512),$(RTL_512),$(TOP_512_NETLIST),$(TOP_512_BUILD)/synth/stages,,$(TOP_512_BUILD)/equivalence,$(SLICE_512),clk apb_clk)
 
-# Sign-off of the derivative, without the release bars until it is closed
-SIGNOFF_512_FLAGS ?=
+# Sign-off of the derivative, with the release bars when SIGNOFF_FLAGS has them
+SIGNOFF_512_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: layouts-512 signoff-slice-512 signoff-top-512
 layouts-512: handoff-512
 
