@@ -73,7 +73,11 @@ Serious
      - Ports accepted transfers while the slice's pipelined reset was active.
      - Every handshake output is gated by the slice's reset registers.
      - ``test=resets``: each reset alone in mid-traffic, no handshake while
-       in reset, an access in the first cycle after.
+       in reset, an access in the first cycle after. ``command_after_reset``
+       there and ``reset_sweep_first_access`` in ``test=reset_sweep`` accept
+       ``apb_slverr`` only on an access whose setup phase falls at one of the
+       first five ``apb_clk`` edges after ``rst_n`` rises, fail on any other,
+       and require the first access after those edges to complete normally.
    * - R10
      - Acknowledgments after a re-setup drove the in-flight count to 4,086.
      - Teardown moves to closing; setup refused until in flight and pending

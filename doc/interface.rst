@@ -74,8 +74,11 @@ is outstanding from its ``cfg_valid`` pulse until the fifth response beat.
 Every command gets five response beats on consecutive cycles.
 
 Command codes on ``cfg_op``: 1 setup, 2 teardown, 3 release, 4 query,
-5 inject, 6 profile write, 7 port control. Other codes, and a connection of
-``CONNECTIONS`` or above, are refused with no effect.
+5 inject, 6 profile write, 7 port control. Other codes are refused with no
+effect, and so are setup, teardown, release, query and inject with a connection
+of ``CONNECTIONS`` or above. Port control with any connection field sets the
+stride and answers status 0, and profile write takes its index from
+``cfg_addr[3:0]``.
 
 =============  ====================================================================
 Command        ``cfg_data``
@@ -110,9 +113,9 @@ counter 2 of a port runs at about (2^k - 1)/2^k of counter 1 when every entry
 is still in the ring.
 
 Beats 0 to 4 give the state after the command (for a refused command, the
-state as it stands). For profile write and port control, and for a refused
-code or connection, beat 0 holds only the command and status and the other
-beats are zero.
+state as it stands, and for inject the state as read, before its inversion).
+For profile write and port control, and for a refused code or connection,
+beat 0 holds only the command and status and the other beats are zero.
 
 ``stat_events`` bits, each a one-cycle pulse per occurrence:
 
@@ -136,6 +139,7 @@ All registers are 32 bits and live in the core domain. Every access crosses
 from ``apb_clk`` to ``clk`` and back, and takes about ten ``apb_clk`` cycles.
 An access to an address that is not listed completes with ``apb_slverr``.
 Writes to read-only registers are ignored. Fields not listed read as zero.
+Every writable register resets to zero, and TIME counts up from zero.
 
 ==========  =============  ====  ==============================================
 Address     Name           Type  Fields
@@ -150,8 +154,12 @@ Address     Name           Type  Fields
 0x014       TIME           RW    bits 22:0 time base; a write loads it
 0x020       CMD            RW    bits 3:0 command, 6:4 port, 24:16 connection;
                                  a write starts the command
-0x024       CMD_DATA0      RW    setup: initial window; inject: bits 14:0 as on
-                                 ``cfg_data``; port control: bits 1:0 stride
+0x024       CMD_DATA0      RW    read back as written; setup: initial window,
+                                 all 32 bits compared with 1.0 and 4095.0
+                                 (0x10000 and 0xFFF0000), so a value with any
+                                 of bits 31:28 set is refused; inject: bits
+                                 14:0 as on ``cfg_data``; port control: bits
+                                 1:0 stride
 0x028       CMD_DATA1      RW    setup: bits 3:0 profile
 0x030-040   CMD_RESULT0-4  RO    the five response beats of the last command
 0x050       PROF_TARGET    RW    staging: bits 22:0 target
@@ -159,7 +167,7 @@ Address     Name           Type  Fields
 0x058       PROF_FLOOR     RW    staging: bits 27:0 floor
 0x05C       PROF_CEILING   RW    staging: bits 27:0 ceiling
 0x060       PROF_COMMIT    WO    bits 3:0 profile index; a write commits the
-                                 staging registers to that profile
+                                 staging registers to that profile (reads 0)
 0x100-1FC   COUNT_P_K      RO    32-bit counter K (``stat_events`` bit) of
                                  port P, at 0x100 + 0x20 x P + 4 x K
 0x200-2FC   PROFILE_I      RO    profile I: target, gains, floor, ceiling at
@@ -175,13 +183,17 @@ port, sets STATUS bit 0, and, when the slice's five response beats are in
 CMD_RESULT0 to 4, clears bit 0, writes the status to STATUS bits 2:1 and sets
 IRQ_STATUS bit 0. A setup whose initial window is below 1.0 or above 4095.0,
 or whose profile is invalid, and any other code, is refused at once (status
-1) without reaching the slice. A write to CMD while STATUS bit 0 is set
-completes with ``apb_slverr`` and has no effect.
+1) without reaching the slice, and leaves CMD_RESULT0 at
+``code << 28 | 1 << 26`` (the command and status 1) and CMD_RESULT1 to 4 at
+zero. A write to CMD while STATUS bit 0 is set completes with ``apb_slverr``
+and has no effect.
 
 A write to PROF_COMMIT checks the staging registers. An invalid profile is
-refused (status 1, IRQ_STATUS bit 0). A valid one is stored in PROFILE_I and
-sent whole to all eight slices, and STATUS bit 0 stays set until all have
-answered. A commit while STATUS bit 0 is set completes with ``apb_slverr``.
+refused (status 1). A valid one is stored in PROFILE_I and sent whole to all
+eight slices, and STATUS bit 0 stays set until all have answered. Every
+commit, valid or refused, sets IRQ_STATUS bit 0 when it completes and leaves
+CMD_RESULT0 to 4 unchanged. A commit while STATUS bit 0 is set completes
+with ``apb_slverr``.
 
 Counters count up from zero after reset, wrap at 2^32, and are cleared by
 CONTROL bit 0. IRQ_STATUS bits 1 and 2 are set by any slice's uncorrectable or
@@ -213,10 +225,15 @@ Port control during traffic            Takes effect in the next cycle; samples
                                        of packets stamped under the old stride
                                        are undefined.
 Time base load during traffic          Round trips that span the load are
-                                       undefined.
+                                       undefined, and so is the time since a
+                                       cut that spans it.
 Two commands to one slice              The top sends one at a time; a second
                                        CMD write while busy gets ``apb_slverr``.
-APB access while ``rst_n`` asserted    ``apb_slverr``, no effect.
+APB access while ``rst_n`` asserted    ``apb_slverr``, no effect. An access
+                                       whose setup phase falls at one of the
+                                       first five ``apb_clk`` edges after
+                                       ``rst_n`` rises may get the same, and
+                                       every later access completes normally.
 APB access when ``apb_rst_n`` asserts  Abandoned; whether its write took effect
                                        is free.
 ECC inject then event                  Commands drain the pipeline, so the next

@@ -66,7 +66,7 @@ Bits      Field            Meaning
 61:53     connection       0 to ``CONNECTIONS`` - 1
 52:30     sequence         send and acknowledgment: the packet's sequence
 29:22     count            acknowledgment: packets acknowledged; idle: grants
-                           returned unused; zero otherwise
+                           returned unused; ignored on sends and backlog events
 21        backlog valid    send and acknowledgment only: bit 20 is a backlog
                            update for the event's connection
 20        backlog          the new backlog state when bit 21 is set
@@ -363,14 +363,15 @@ Update rule
 ~~~~~~~~~~~
 
 ``inc`` and ``cut`` are computed from the window and profile as read from the
-state memory in stage D. The rule below is applied in stage M to the current
-state of the connection, which is the result of the previous event on that
-connection when that event is still in the pipeline (forwarding). An event
-that closely follows another on the same connection therefore uses the older
-window's reciprocal and the older window in ``cut``, while everything else
-uses the current state. Configuration commands drain the pipeline around
-themselves (see below), so an event never mixes the profile of one setup with
-the state of another.
+state memory in stage D, with a single error corrected, even when the read is
+stale. The rule below is applied in stage M to the current state of the
+connection, which is the result of the previous event on that connection when
+that event is still in the pipeline (forwarding). An event that closely
+follows another on the same connection therefore uses the older window's
+reciprocal and the older window in ``cut``, while everything else uses the
+current state. Configuration commands drain the pipeline around themselves
+(see below), so an event never mixes the profile of one setup with the state
+of another.
 
 For a send: in flight becomes ``min(in flight + 1, 4095)`` and last send
 becomes the sequence.
@@ -416,12 +417,18 @@ is below its headroom. The picker works in two stages. In the first, each of
 the same cycle, whose pending count does not yet show that grant, and
 ``pending < headroom`` for all others (both with open and backlog). In the
 second, the picker grants the first eligible connection after the last one
-granted, in round-robin order, provided the two-entry output queue held fewer
-than two grants at the start of the cycle. The grant raises that connection's
-pending count by one at the end of the cycle, takes the sequence counter's
-value and advances the counter. A single connection with room can thus be
+granted, in round-robin order from connection 0 after reset, provided the
+two-entry output queue held fewer than two grants at the start of the cycle.
+The grant raises that connection's pending count by one at the end of the
+cycle, takes the sequence counter's value and advances the counter. An idle
+event and a grant of one connection in the same cycle leave its pending count
+at ``max(pending + 1 - count, 0)``. A single connection with room can thus be
 granted every cycle, and a grant never takes a connection's pending count past
-its headroom as the first stage saw it.
+its headroom as the first stage saw it. Because the first stage reads the
+registered fields, a connection stays eligible for one cycle after a teardown
+or release clears its open bit. A grant in that cycle, or in the cycle of the
+release, still counts, and after a release the pending count can read 1 or 2
+until the next setup.
 
 ``gr_ready`` pops the output queue directly. With ``gr_ready`` held high, the
 queue holds one grant and the picker grants every cycle.
@@ -447,34 +454,39 @@ refused unless the connection is free, or closing with nothing in flight and
 no pending grants. Teardown moves an open connection to closing: it is never
 eligible again, its sends and acknowledgments are still counted, and it can be
 set up again once its in-flight and pending counts are zero. Teardown of a
-free connection is refused. Release writes the connection free and clears all
-its picker fields, whatever its state. It is meant for a connection whose
-counts can no longer reach zero, such as one closed by an uncorrectable error
-or whose peer has failed. Software must first make sure that the scheduler
-reports no more events for that connection, because events for a free
-connection are dropped. Query returns the state word and picker fields.
-Inject rewrites the stored word with one or two bits inverted (see
-the Sandfly-CCE interface), for testing the error path.
+free connection is refused. Release writes the whole state word zero (state
+free) and clears all its picker fields, whatever its state. It is meant for a
+connection whose counts can no longer reach zero, such as one closed by an
+uncorrectable error or whose peer has failed. Software must first make sure
+that the scheduler reports no more events for that connection, because events
+for a free connection are dropped. Query returns the state word and picker
+fields. Inject rewrites the stored word with one or two bits inverted (see the
+Sandfly-CCE interface), for testing the error path.
 
-A configuration command reaches the slice on the ``cfg_`` bus. The slice
-holds ``ev_ready`` low from the cycle after it receives the command. The
-command enters stage D once the queue and the pipeline are empty, and no event
-enters stage D in the seven cycles after it, so that the command reads the
-latest state and every later event reads the command's write. ``ev_ready``
-rises again when the command leaves stage W. Events accepted before
-``ev_ready`` fell are handled before the command, and events accepted after it
-rose are handled after it. A command therefore costs about 20 event slots.
-Profile writes and port control do not enter the pipeline: they take effect
-in the cycle after the slice receives them, and the order between them and
-events in the pipeline is free. Each event is computed with one whole
-profile, old or new.
+A configuration command reaches the slice on the ``cfg_`` bus. The slice holds
+``ev_ready`` low from the cycle after it receives the command. The command
+enters stage D once the queue and the pipeline are empty, and no event enters
+stage D in the seven cycles after it, so that the command reads the latest
+state and every later event reads the command's write. ``ev_ready`` rises
+again when the command leaves stage W. Events accepted before ``ev_ready``
+fell are handled before the command, and events accepted after it rose are
+handled after it. A command therefore costs about 20 event slots. Profile
+writes, port control and a command refused for its code or connection do not
+enter the pipeline and do not hold ``ev_ready`` low. Profile writes and port
+control take effect in the cycle after the slice receives them, and the order
+between them and events in the pipeline is free. Each event is computed with
+one whole profile, old or new.
 
 An uncorrectable error in a state word read by an event or a command (other
 than release) drops the event or command, writes the connection as closing
-with every other field zero, clears its open bit, and is counted. A single
-error is corrected, counted, and written back by the event's own write,
-because every event and command writes its connection's state word in stage W
-(a dropped event on a free connection writes the word back unchanged). When
+with every other field zero, and is counted. The open bit and the headroom
+are written from that closed word and read 0. Events on the connection until
+its release leave its picker fields free, because it is never eligible and
+must be released. A single error is corrected, counted, and written back by
+the event's own write, because every event and command writes its connection's
+state word in stage W (a dropped event on a free connection writes the word
+back unchanged), except an event dropped for its format, which reads and
+writes no state word and leaves a single error for the next event. When
 an older event on the same connection is still in the pipeline, the word that
 an event reads is stale and is replaced by the forwarded state, so its errors
 are neither counted nor acted on: the older event has already met them.
@@ -540,10 +552,14 @@ While the core domain is in reset, no slice accepts an event or a command and
 no slice offers a grant: ``ev_ready``, ``gr_valid`` and ``cfg_ready`` are
 forced low by the slice's own reset register. An APB access that needs the
 core domain while ``rst_n`` is asserted (as seen through the APB side's
-synchronizer) completes with ``apb_slverr`` and has no effect. An APB reset
-during an access abandons it. Whether the core side had already performed
-the access's write is then free. After either reset the crossing starts idle,
-and the first access after the reset ends completes normally.
+synchronizer) completes with ``apb_slverr`` and has no effect. An access whose
+setup phase falls at one of the first five rising ``apb_clk`` edges after
+``rst_n`` rises may do the same. Every access whose setup phase falls at the
+sixth edge or later completes normally, also while the slices initialize. An
+APB reset during an access abandons it. Whether the core side had already
+performed the access's write is then free. After either reset the crossing
+starts idle, and after an APB reset the first access completes normally unless
+``rst_n`` refuses it as above.
 
 Clocking
 --------

@@ -102,14 +102,15 @@ their whole range.
 * A connection whose profile is rewritten while its events are in the
   pipeline may use the old profile for any number of those events and the
   new one for the rest. The next query must match one such order.
-* After an uncorrectable error, the headroom in a response may be the value
-  that the last good event wrote or the one that the closed word gives.
 * A port may complete a handshake at the first two ``clk`` edges after
   ``rst_n`` falls, because the slice's reset register is two registers
   behind the pin. From the third edge until ``ev_ready`` rises again,
   ``ev_ready`` and ``gr_valid`` must be low.
-* An APB access that starts within the APB synchronizer's delay after
-  ``rst_n`` rises may complete with ``apb_slverr``. The next one must not.
+* An APB access whose setup phase falls at one of the first five ``apb_clk``
+  edges after ``rst_n`` rises may complete with ``apb_slverr``. The checks
+  ``command_after_reset`` (run ``resets``) and ``reset_sweep_first_access``
+  (run ``reset_sweep``) fail on ``apb_slverr`` at any later edge, and the first
+  access after those five edges must complete normally.
 
 The round-robin pointer is taken as 0 after reset.
 
