@@ -56,7 +56,7 @@ export TYPICAL_LIBERTY := $(strip $(TYPICAL_LIBS))
 # $(call stage,OUTPUT,INPUT FILES,COMMAND,LOG)
 define stage
 	@mkdir -p $(dir $(1)) $(dir $(4))
-	@sum=$$( (sha256sum $(2); echo '$(3)') | sed 's|$(RELEASE_1_0)/||g; s|$(RELEASE_1_1)/||g' | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( (sha256sum $(2); echo '$(3)') | sed 's|$(RELEASE_1_0)/||g; s|$(RELEASE_1_1)/||g; s|$(RELEASE_1_3)/||g' | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).inputs 2>/dev/null)" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -69,14 +69,18 @@ define stage
 	fi
 endef
 
-# Sources of release 1.2, and of releases 1.0 and 1.1 for the layouts that the ECOs start from
+# Sources of the RTL as it stands, and of releases 1.0, 1.1 and 1.3 for the layouts that the
+# ECOs start from
 # make writes an older release's copy of each source that changed since, from its patch in eco/.
+# Release 1.2's RTL and bench are release 1.3's.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RELEASE_CHANGED = rtl/cce_slice.sv tb/cce_model_pkg.sv tb/cce_tb.sv
+RELEASE_CHANGED = rtl/cce_slice.sv rtl/cce_top.sv tb/cce_model_pkg.sv tb/cce_tb.sv tb/cce_tb_traffic_pkg.sv
 RELEASE_1_0 = build/release_1_0
 RELEASE_1_0_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_CHANGED)),$(RELEASE_1_0)/$(file),$(file)))
 RELEASE_1_1 = build/release_1_1
 RELEASE_1_1_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_CHANGED)),$(RELEASE_1_1)/$(file),$(file)))
+RELEASE_1_3 = build/release_1_3
+RELEASE_1_3_RTL = $(foreach file,$(RTL),$(if $(filter $(file),$(RELEASE_CHANGED)),$(RELEASE_1_3)/$(file),$(file)))
 
 # Write a release's copy in a folder of its own and rename it, since CI's steps ask for it side by side
 # $(call release_sources,RELEASE,FOLDER,PATCH)
@@ -105,19 +109,28 @@ define release_patch
 	    [ $$? -le 1 ]; } && rm $(2).$$(basename $$file).old || exit 1; \
 	done
 	@mv $(3).new $(3)
-	@echo "Wrote $(3) from commit $(4)"
+	@rm -rf $(2) && mkdir -p $(2) && for file in $(RELEASE_CHANGED); do \
+	  mkdir -p $(2)/$$(dirname $$file) && git show $(4):$$file > $(2)/$$file || exit 1; done
+	@cd $(2) && sha256sum $(RELEASE_CHANGED) > $(CURDIR)/$(3:.patch=.sha256)
+	@echo "Wrote $(3) and its sums from commit $(4)"
 	@rm -rf $(2)
 endef
 
-# Release 1.0's RTL freeze and release 1.1's, the last commit before the ring range fix
+# Release 1.0's RTL freeze, release 1.1's (the last commit before the ring range fix) and
+# release 1.3's
 RELEASE_1_0_COMMIT = fad5a96
 RELEASE_1_1_COMMIT = 9408180
-.PHONY: release-1.0-sources release-1.1-sources release-1.0-patch release-1.1-patch
+RELEASE_1_3_COMMIT = 10c9663
+.PHONY: release-1.0-sources release-1.1-sources release-1.3-sources release-1.0-patch release-1.1-patch \
+  release-1.3-patch
 release-1.0-sources:
 	$(call release_sources,1.0,$(RELEASE_1_0),eco/release_1_0.patch)
 
 release-1.1-sources:
 	$(call release_sources,1.1,$(RELEASE_1_1),eco/release_1_1.patch)
+
+release-1.3-sources:
+	$(call release_sources,1.3,$(RELEASE_1_3),eco/release_1_3.patch)
 
 release-1.0-patch:
 	$(call release_patch,1.0,$(RELEASE_1_0),eco/release_1_0.patch,$(RELEASE_1_0_COMMIT))
@@ -125,11 +138,11 @@ release-1.0-patch:
 
 release-1.1-patch:
 	$(call release_patch,1.1,$(RELEASE_1_1),eco/release_1_1.patch,$(RELEASE_1_1_COMMIT))
-	@cd $(RELEASE_1_1) 2> /dev/null || { mkdir -p $(RELEASE_1_1) && for file in $(RELEASE_CHANGED); do \
-	  mkdir -p $(RELEASE_1_1)/$$(dirname $$file) && git show $(RELEASE_1_1_COMMIT):$$file > $(RELEASE_1_1)/$$file; done; }
-	@cd $(RELEASE_1_1) && sha256sum $(RELEASE_CHANGED) > $(CURDIR)/eco/release_1_1.sha256
-	@rm -rf $(RELEASE_1_1)
 	@$(MAKE) --no-print-directory release-1.1-sources
+
+release-1.3-patch:
+	$(call release_patch,1.3,$(RELEASE_1_3),eco/release_1_3.patch,$(RELEASE_1_3_COMMIT))
+	@$(MAKE) --no-print-directory release-1.3-sources
 
 # Slice
 SLICE := cce_slice

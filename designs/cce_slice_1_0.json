@@ -44,9 +44,9 @@
       "rtl/cce_reset_sync.sv",
       "rtl/cce_sync.sv",
       "rtl/cce_time_base.sv",
-      "rtl/cce_top.sv",
+      "build/release_1_0/rtl/cce_top.sv",
       "build/release_1_0/tb/cce_model_pkg.sv",
-      "tb/cce_tb_traffic_pkg.sv",
+      "build/release_1_0/tb/cce_tb_traffic_pkg.sv",
       "build/release_1_0/tb/cce_tb.sv"
     ],
     "inc": [],

@@ -26,7 +26,7 @@
     "rtl/cce_sync.sv",
     "rtl/cce_time_base.sv",
     "rtl/cce_timestamp_ring.sv",
-    "rtl/cce_top.sv",
+    "build/release_1_1/rtl/cce_top.sv",
     "rtl/cce_window_arithmetic.sv"
   ],
   "inc": [],
@@ -58,7 +58,7 @@
     "top": "cce_tb",
     "files": [
       "build/release_1_1/tb/cce_model_pkg.sv",
-      "tb/cce_tb_traffic_pkg.sv",
+      "build/release_1_1/tb/cce_tb_traffic_pkg.sv",
       "build/release_1_1/tb/cce_tb.sv"
     ],
     "inc": [],

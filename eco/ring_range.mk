@@ -14,17 +14,17 @@ ECO3_ENDPOINTS = eco/ring_range.endpoints
   final-top-eco3 views-top-eco3 handoff-eco3 equiv-slice-eco3 equiv-synth-slice-eco3 picture-slice-eco3
 
 # Synthesize the new RTL with the banned masters barred, for the patch
-SLICE_ECO3_SYNTH_ENV = $(subst $(SLICE_ECO2_BUILD)/,$(SLICE_ECO3_BUILD)/,$(subst $(RELEASE_1_1_RTL),$(RTL),$(SLICE_ECO2_SYNTH_ENV)))
-synth-slice-eco3: eco-kit
-	$(call stage,$(SLICE_ECO3_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO3_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO3_BUILD)/logs/synth.log)
+SLICE_ECO3_SYNTH_ENV = $(subst $(SLICE_ECO2_BUILD)/,$(SLICE_ECO3_BUILD)/,$(subst $(RELEASE_1_1_RTL),$(RELEASE_1_3_RTL),$(SLICE_ECO2_SYNTH_ENV)))
+synth-slice-eco3: eco-kit release-1.3-sources
+	$(call stage,$(SLICE_ECO3_NETLIST),$(RELEASE_1_3_RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(BANNED_CELLS),$(SLICE_ECO3_SYNTH_ENV) $(SYNTH_ECO),$(SLICE_ECO3_BUILD)/logs/synth.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO3_BUILD)/synth/results.rpt
 
 # Synthesize it again as the frozen synthesis did, for sign-off's equivalence check, as
 # release 1.1 does
 SLICE_ECO3_LIKE_NETLIST = $(SLICE_ECO3_BUILD)/synth_like/$(SLICE).v
-SLICE_ECO3_LIKE_ENV = $(subst $(SLICE_ECO2_BUILD)/synth_like,$(SLICE_ECO3_BUILD)/synth_like,$(subst $(RELEASE_1_1_RTL),$(RTL),$(SLICE_ECO2_LIKE_ENV)))
-synth-slice-eco3-like: choices-slice
-	$(call stage,$(SLICE_ECO3_LIKE_NETLIST),$(RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO3_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO3_BUILD)/logs/synth_like.log)
+SLICE_ECO3_LIKE_ENV = $(subst $(SLICE_ECO2_BUILD)/synth_like,$(SLICE_ECO3_BUILD)/synth_like,$(subst $(RELEASE_1_1_RTL),$(RELEASE_1_3_RTL),$(SLICE_ECO2_LIKE_ENV)))
+synth-slice-eco3-like: choices-slice release-1.3-sources
+	$(call stage,$(SLICE_ECO3_LIKE_NETLIST),$(RELEASE_1_3_RTL) $(SLICE_FUNC_SDC) $(SYNTH_ECO_FILES) $(SLOW_LIBS) $(SLICE_CHOICES),$(SLICE_ECO3_LIKE_ENV) $(SYNTH_ECO),$(SLICE_ECO3_BUILD)/logs/synth_like.log)
 	@grep -h "^cells\|^area" $(SLICE_ECO3_BUILD)/synth_like/results.rpt
 
 # Find the changed endpoints against release 1.1's routed netlist and copy their new logic
@@ -44,8 +44,8 @@ final-slice-eco3: patch-slice-eco3 synth-slice-eco3-like
 
 # Prove the ECO slice equal to the new RTL in two steps, as release 1.1 does
 equiv-synth-slice-eco3: synth-slice-eco3 synth-slice-eco3-like
-	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO3_NETLIST),$(SLICE_ECO3_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO3_BUILD)/equivalence_synth)
-	$(call equivalence,$(SLICE),$(RTL),$(SLICE_ECO3_LIKE_NETLIST),$(SLICE_ECO3_BUILD)/synth_like/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO3_BUILD)/equivalence_synth_like)
+	$(call equivalence,$(SLICE),$(RELEASE_1_3_RTL),$(SLICE_ECO3_NETLIST),$(SLICE_ECO3_BUILD)/synth/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO3_BUILD)/equivalence_synth)
+	$(call equivalence,$(SLICE),$(RELEASE_1_3_RTL),$(SLICE_ECO3_LIKE_NETLIST),$(SLICE_ECO3_BUILD)/synth_like/stages,CONNECTIONS=$(CONNECTIONS),$(SLICE_ECO3_BUILD)/equivalence_synth_like)
 
 equiv-slice-eco3: equiv-synth-slice-eco3 final-slice-eco3
 	$(call netlist_equivalence,$(SLICE),$(SLICE_ECO3_NETLIST),$(SLICE_ECO3_VIEWS)/$(SLICE).v,$(SLICE_ECO3_BUILD)/equivalence_synth/in/reference.v.boxes,$(SLICE_ECO3_BUILD)/equivalence)

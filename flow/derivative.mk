@@ -39,9 +39,9 @@ TOP_512_RENAME = -e '1s|.*|// Top of 512 connections a port, written by make fro
   -e 's/^module cce_top [(]$$/module cce_top_512 (/' -e 's/^  cce_slice u_slice/  cce_slice_512 u_slice/'
 
 .PHONY: derivative-sources
-derivative-sources:
-	$(call write_level,rtl/cce_slice.sv,$(SLICE_512_SOURCE),$(SLICE_512_RENAME),3)
-	$(call write_level,rtl/cce_top.sv,$(TOP_512_SOURCE),$(TOP_512_RENAME),10)
+derivative-sources: release-1.3-sources
+	$(call write_level,$(RELEASE_1_3)/rtl/cce_slice.sv,$(SLICE_512_SOURCE),$(SLICE_512_RENAME),3)
+	$(call write_level,$(RELEASE_1_3)/rtl/cce_top.sv,$(TOP_512_SOURCE),$(TOP_512_RENAME),10)
 
 # Kit after the late kit update
 # The folder holds links to the kit's files, with its extraction rules and wire estimates

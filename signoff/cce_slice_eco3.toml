@@ -1,7 +1,7 @@
 # Slice sign-off configuration, release 1.2: the ring range fix as a functional ECO on
 # release 1.1's layout
 include = ["signoff/cce_slice.limits.toml", "signoff/cce_slice.sources.toml"]
-design = "designs/cce_slice.json"
+design = "designs/cce_slice_1_3.json"
 
 # The update raises M1 to M7 capacitance by 8%, and every corner extracts with the
 # scaled rules that make eco-kit writes

@@ -1,7 +1,7 @@
 # Top sign-off configuration of the 512-connection derivative, built on the late kit
 # update's kit from its first synthesis
 include = ["signoff/cce_top_512.limits.toml", "signoff/cce_top_512.sources.toml"]
-design = "designs/cce_top_512.json"
+design = "designs/cce_top_512_1_3.json"
 
 # Every corner extracts with the update's rules, M1 to M7 capacitance 8% higher, which
 # make eco-kit writes

@@ -1,7 +1,7 @@
 # Top sign-off configuration, release 1.2: release 1.1's top timed with the slice of the
 # ring range fix
 include = ["signoff/cce_top.limits.toml", "signoff/cce_top.sources.toml"]
-design = "designs/cce_top.json"
+design = "designs/cce_top_1_3.json"
 
 # The update raises M1 to M7 capacitance by 8%, and every corner extracts with the
 # scaled rules that make eco-kit writes

@@ -684,6 +684,12 @@ package cce_model_pkg;
       return did_cut;
     endfunction
 
+    // A sequence is in range while it is among the last 512 x 2^k granted. A send outside the range writes no ring
+    // entry, because its slot already belongs to the sequence 512 x 2^k after it.
+    function bit in_range(bit [22:0] sequence_number);
+      return ((next_sequence - 23'd1 - sequence_number) & 23'h7F_FFFF) < (23'd512 << stride);
+    endfunction
+
     function void apply_send(cce_connection c, event_t ev);
       if (c.in_flight < 4095) begin
         c.in_flight = c.in_flight + 1;
@@ -784,7 +790,7 @@ package cce_model_pkg;
           apply_send(c, ev);
           count[STAT_SENDS]++;
           update.decrement = 1;
-          if (sequence_sampled(ev.sequence_number, stride)) begin
+          if (sequence_sampled(ev.sequence_number, stride) && in_range(ev.sequence_number)) begin
             slot = int'((ev.sequence_number >> stride) & 23'd511);
             ring_connection[slot] = ev.connection;
             ring_cycle[slot] = d;
@@ -795,7 +801,7 @@ package cce_model_pkg;
           count[STAT_ACKS]++;
           slot = int'((ev.sequence_number >> stride) & 23'd511);
           sample = sequence_sampled(ev.sequence_number, stride) && ring_connection[slot] == ev.connection &&
-                   ((next_sequence - 23'd1 - ev.sequence_number) & 23'h7F_FFFF) < (23'd512 << stride);
+                   in_range(ev.sequence_number);
           if (sample) begin
             if (ring_epoch[slot] == epoch) begin
               rtt = (d - ring_cycle[slot]) & TIME_MASK;
