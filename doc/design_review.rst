@@ -71,9 +71,13 @@ Serious
        traffic; setup followed at once by an event on that connection.
    * - R9
      - Ports accepted transfers while the slice's pipelined reset was active.
-     - Every handshake output is gated by the slice's reset registers.
-     - ``test=resets``: each reset alone in mid-traffic, no handshake while
-       in reset, an access in the first cycle after. ``command_after_reset``
+     - Every handshake output is gated by the slice's reset register, which
+       the top's reset register and the slice's own set at once when the
+       reset is asserted.
+     - ``test=resets``: each reset alone in mid-traffic, no handshake at any
+       ``clk`` edge while ``rst_n`` is low, from the first, with ``rst_n``
+       falling at several phases of the cycle, an access in the first cycle
+       after. ``command_after_reset``
        there and ``reset_sweep_first_access`` in ``test=reset_sweep`` accept
        ``apb_slverr`` only on an access whose setup phase falls at one of the
        first five ``apb_clk`` edges after ``rst_n`` rises, fail on any other,
@@ -313,6 +317,58 @@ bench.
        the pending cut. Its scoreboard judges every sample by its own record
        of that sequence's send time.
      - ``test=ring_edge`` (Sandfly-CCE verification, section Ring range).
+
+Release 1.4
+-----------
+
+The range argument of release 1.2 assumed that a send is reported before its
+port makes 512 x 2^k more grants, which no document bounds, and the ports'
+reset gating sat two registers behind ``rst_n``. Both came to light in a
+reading of the ring and reset logic against the specification. D13 is
+serious. Records are those of runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D13
+     - A send whose sequence ``s`` has already left the last 512 x 2^k
+       granted still writes slot ``(s >> k) mod 512``, which then belongs to
+       ``s`` + 512 x 2^k. When the same connection sent late, the newer
+       packet's acknowledgment reads the late stamp and a short round trip,
+       so the window grows instead of being cut and a pending cut is cleared.
+       When another connection sent late, the newer packet gets no sample. A
+       scheduler meets it by holding one grant while more than 512 x 2^k
+       later grants of its port are made (1.3 us at stride 1 and line rate).
+     - A send writes its entry only while its sequence is in range, the
+       acknowledgment's condition (Sandfly-CCE specification, section Ring
+       entry). The late packet's own acknowledgment is then out of range too.
+     - ``ring_late_send`` in ``test=ring_edge``, at every stride with the
+       connection itself and another as the late sender, which fails on
+       release 1.3's RTL (record 25).
+   * - D14
+     - R9's gating used the slice's reset register, which sat behind the
+       top's register, both plain flip-flops. At the first two ``clk`` edges
+       with ``rst_n`` low every port still handed over events and grants
+       that the reset then lost, and after power-up ``gr_valid`` was random
+       at those edges. The bench's reset check began at the third edge.
+     - Both registers are asserted asynchronously with the reset, their
+       release unchanged.
+     - ``reset_ports`` from the first edge with ``rst_n`` low, in
+       ``test=resets`` at four phases of the cycle with grants queued, and
+       from power-up in ``test=reset_sweep`` (record 25).
+   * - D15
+     - The first-access checks after a core reset accepted ``apb_slverr`` at
+       any time and repeated the access, so they could not fail on the
+       window in which the access port refuses accesses.
+     - The window is specified (first five ``apb_clk`` edges after ``rst_n``
+       rises) and the checks hold to it.
+     - ``command_after_reset`` and ``reset_sweep_first_access``, which fail
+       on a copy of the access port with a 64-cycle hold (record 25).
 
 512-connection derivative
 -------------------------

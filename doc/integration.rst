@@ -53,7 +53,11 @@ Hold ``rst_n`` low for at least 40 ns and ``apb_rst_n`` low for at least
 40 ns, with both clocks running. Either can be asserted alone at any time.
 After ``rst_n`` rises, each slice initializes its memories in 128 cycles and
 then raises ``evP_ready``. Until then, and while ``rst_n`` is low, no event or
-grant is transferred. APB accesses complete with ``apb_slverr`` and have no
+grant is transferred. The reset reaches the slices' ports asynchronously,
+through the core reset synchronizer, the top's reset register and the slice's
+own, so the ports fall within that path's propagation delay after ``rst_n``
+falls. The constraints time the release of those registers, not the
+assertion. APB accesses complete with ``apb_slverr`` and have no
 effect while ``rst_n`` is low, and can do so when their setup phase falls at
 one of the first five ``apb_clk`` edges after ``rst_n`` rises. Every access
 that starts later completes normally, also during the initialization, and a

@@ -124,31 +124,38 @@ the XOR of the digits of the slot bits, and the bits above ``s[8+k]`` play
 no part. With k = 1 the sequences whose low ten bits have even parity are
 sampled.
 
-A send of a sampled sequence ``s`` writes its entry at slot
-``(s >> k) mod 512``, and other sends write nothing. An acknowledgment of
-sequence ``s`` gives a delay sample when all of the following hold:
+A sequence ``s`` is in range while ``(next - 1 - s) mod 2^23`` is below
+512 x 2^k, where ``next`` is the slice's sequence counter (the sequence of the
+next grant). A send writes its entry at slot ``(s >> k) mod 512`` when ``s`` is
+sampled and in range while the send is in stage D. Other sends write nothing,
+so a send reported after its sequence has left the range (a late send) writes
+no entry. An acknowledgment of sequence ``s`` gives a delay sample when all of
+the following hold:
 
 * ``s`` is sampled,
 * the entry at slot ``(s >> k) mod 512`` holds the acknowledgment's connection,
-* ``(next - 1 - s) mod 2^23`` is below 512 x 2^k, where ``next`` is the
-  slice's sequence counter (the sequence of the next grant) while the
-  acknowledgment is in stage D.
+* ``s`` is in range while the acknowledgment is in stage D.
 
 The sample is the round trip ``rtt = (now - stamp) mod 2^23``, where ``now``
 is the time base while the acknowledgment is in stage D. Round trips up to
 2^23 cycles (10.5 ms) are measured exactly.
 
-The last condition says that ``s`` is among the last 512 x 2^k sequences
-granted. Groups g and g + 512 have the same slot bits, so their sampled
-sequences have the same low digit and lie exactly 512 x 2^k apart. A slot is
-therefore only rewritten by the send of a sequence 512 x 2^k later, which
-can only be sent after it is granted, and by then the older sequence has left
-the range. A sample is never taken from an entry that another packet
-overwrote, and every acknowledgment in range whose own send wrote the entry
-gets its sample. The wrap of the counter changes nothing, because 2^23 is a
-multiple of 512 x 2^k. The sampled sequences of a slot step by exactly
-512 x 2^k modulo 2^23 (at stride 2, slot 1 is written by 8,387,587 and next
-by 3).
+In range means that ``s`` is among the last 512 x 2^k sequences granted.
+Groups g and g + 512 have the same slot bits, so their sampled sequences have
+the same low digit and lie exactly 512 x 2^k apart. Take an acknowledgment of
+``s`` in range. A newer sequence of the same slot is granted only after ``s``
+has left the range, so its send has not yet written the slot. An older one
+writes the slot only while it is in range, which is before ``s`` is granted
+and so before the send of ``s``. The entry that the acknowledgment reads was
+therefore written by the send of ``s`` itself, or the send of ``s`` was late,
+in which case ``s`` is out of range at the acknowledgment too. A sample is
+never taken from an entry that another packet overwrote, and every
+acknowledgment in range whose own send wrote the entry gets its sample. The
+acknowledgment of a late send is out of range and counts as one without a
+sample (``stat_events`` bit 2). The wrap of the counter changes nothing,
+because 2^23 is a multiple of 512 x 2^k. The sampled sequences of a slot step
+by exactly 512 x 2^k modulo 2^23 (at stride 2, slot 1 is written by 8,387,587
+and next by 3).
 
 The ring therefore covers 512 x 2^k sequences. With stride 1 a port covers
 512 outstanding packets, which is a round trip of 1.31 us at line rate. A port
@@ -541,7 +548,10 @@ profiles, the counters and the time base. ``apb_rst_n`` resets the APB slave
 and its half of the clock-domain crossing. Both are asserted asynchronously
 and released through two-flop synchronizers in their own domains. The top
 sends the synchronized core reset to every slice through one register, and
-each slice registers it again before using it.
+each slice takes it through a register of its own. Both registers are
+asserted asynchronously with the reset and released at a ``clk`` edge, so a
+slice enters reset as soon as ``rst_n`` falls and leaves it two ``clk`` edges
+after the synchronized reset is released.
 
 ``rst_n`` must be held low for at least 40 ns (4 ``apb_clk`` cycles, 32
 ``clk`` cycles), so that the APB side sees it. ``apb_rst_n`` must be held low
@@ -550,7 +560,8 @@ reset.
 
 While the core domain is in reset, no slice accepts an event or a command and
 no slice offers a grant: ``ev_ready``, ``gr_valid`` and ``cfg_ready`` are
-forced low by the slice's own reset register. An APB access that needs the
+forced low by the slice's own reset register, at every ``clk`` edge at which
+``rst_n`` is low. An APB access that needs the
 core domain while ``rst_n`` is asserted (as seen through the APB side's
 synchronizer) completes with ``apb_slverr`` and has no effect. An access whose
 setup phase falls at one of the first five rising ``apb_clk`` edges after

@@ -102,10 +102,14 @@ their whole range.
 * A connection whose profile is rewritten while its events are in the
   pipeline may use the old profile for any number of those events and the
   new one for the rest. The next query must match one such order.
-* A port may complete a handshake at the first two ``clk`` edges after
-  ``rst_n`` falls, because the slice's reset register is two registers
-  behind the pin. From the third edge until ``ev_ready`` rises again,
-  ``ev_ready`` and ``gr_valid`` must be low.
+* From the first ``clk`` edge at which ``rst_n`` is low until ``ev_ready``
+  rises again, ``ev_ready`` and ``gr_valid`` of every port must be low. The
+  run ``resets`` lowers ``rst_n`` in mid-traffic at 5%, 63%, 95% and 37% of
+  the ``clk`` period after an edge, and the check also holds from power-up in
+  ``reset_sweep``, except at the first edge of the simulation: a register
+  whose asynchronous reset starts low sees no falling edge in simulation and
+  is reset only by that edge. ``cfg_ready`` lies inside the top, which the
+  testbench does not reach, and is gated by the same reset register.
 * An APB access whose setup phase falls at one of the first five ``apb_clk``
   edges after ``rst_n`` rises may complete with ``apb_slverr``. The checks
   ``command_after_reset`` (run ``resets``) and ``reset_sweep_first_access``
@@ -141,9 +145,10 @@ Run              What it does                                                   
                  each cycle, backlog changes in bits 21:20, 6,000 cycles of
                  sustained traffic, then a query of every connection and all
                  counters
-``resets``       ``rst_n`` alone in mid-traffic, APB access during it, a        37 us     1.6 s
-                 command and an event in the first cycle after it, every ring
-                 slot acknowledged after it, then ``apb_rst_n`` alone while a
+``resets``       ``rst_n`` alone in mid-traffic at four phases of the ``clk``   44 us     2.2 s
+                 cycle with grants queued, APB access during it, a command
+                 and an event in the first cycle after it, every ring slot
+                 acknowledged after it, then ``apb_rst_n`` alone while a
                  command is being polled
 ``reset_sweep``  both resets at 40 ns from the simulator's start state, then    22 us     0.9 s
                  ``rst_n``, ``apb_rst_n`` and both in every ``apb_clk`` cycle
@@ -191,11 +196,12 @@ Run              What it does                                                   
                  in turn, once with free windows and once with windows that
                  hold grants back. Every window is then read back to count
                  its connection's samples (see Sample shares)
-``ring_edge``    a port at the top of its stride's coverage with every
+``ring_edge``    a port at the top of its stride's coverage with every          59 us     3.3 s
                  acknowledgment at one exact age, strides 1, 2, 4 and 8, one
                  to three connections, ages at the bound and the
-                 top-of-range share case, every sample judged by the bench's
-                 own send record (see Ring range)
+                 top-of-range share case, and a late send at each stride,
+                 every sample judged by the bench's own send record (see
+                 Ring range)
 ===============  =============================================================  ========  ======
 
 ``workload`` prints ``FIGURE events_per_cycle`` (the lowest port's accepted
@@ -404,20 +410,26 @@ Check                           Judges                                          
 ``command_hold``                ``ev_ready`` does not rise and fall again during  R8                  all
                                 one command
 ``pending_range``               no pending count above 63                         (b)                 all
-``reset_ports``                 ``ev_ready`` and ``gr_valid`` low while the       R9                  all
-                                slice is in reset or initialising
+``reset_ports``                 ``ev_ready`` and ``gr_valid`` low at every        R9, D14             all
+                                ``clk`` edge with ``rst_n`` low and while the
+                                slice initialises
 ``reset_init``                  ``ev_ready`` rises 128 to 152 cycles after        resets              all
                                 ``rst_n``
 ``query``, ``window_query``     every beat of a query against the model           R5, R11, R15,       all
                                                                                   windows
 ``counters``                    the eight counters of a port                      counters, R3        all
 ``throughput``                  1.0 events per cycle on the lowest port           sustained rate      workload
+``reset_traffic``               every port offers an event, holds ``gr_ready``    R9                  resets
+                                high and has a grant queued at the first edge
+                                with ``rst_n`` low
 ``reset_first_event``           event taken in the first cycle of ``ev_ready``    R9                  resets
                                 after ``rst_n``
 ``apb_during_reset``            ``apb_slverr`` for a read and a write while       R9                  resets
                                 ``rst_n`` is low
-``command_after_reset``         command written in the first cycle after          R9                  resets
-                                ``rst_n``, answered once the slices are ready
+``command_after_reset``         command written in the first cycle after          R9, D15             resets
+                                ``rst_n``, refused only within the first five
+                                ``apb_clk`` edges and then repeated at the
+                                sixth, answered once the slices are ready
 ``command_busy``                ``apb_slverr`` for a CMD write while a command    commands            resets
                                 is busy
 ``apb_reset_abandons``          access abandoned by ``apb_rst_n``, next one       R9                  resets
@@ -518,6 +530,12 @@ Check                           Judges                                          
                                 none at an age of 512 x 2\ :sup:`k` or more,
                                 one grant for each acknowledgment, and each
                                 connection's samples in the top-of-range case
+``ring_late_send``              after a send of sequence ``s`` reported late, by  D13                 ring_edge
+                                its own or another connection, the
+                                acknowledgment of ``s`` + 512 x 2\ :sup:`k`
+                                takes its own round trip and cuts, and the late
+                                packet's acknowledgment counts without a
+                                sample
 ==============================  ================================================  ==================  ===========
 
 Findings R6, R12, R13 and R17 to R19 are covered by runs of the flow, not by

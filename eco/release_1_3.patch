@@ -1,3 +1,60 @@
+--- a/rtl/cce_slice.sv
++++ b/rtl/cce_slice.sv
+@@ -172,14 +172,8 @@
+   logic [22:0] next_sequence;
+ 
+   // take the reset through the slice's own register
+-  // It is set as soon as rst_n falls, so that no port hands over at the edges that a
+-  // registered reset would miss, and released at a clk edge.
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      rst <= 1'b1;
+-    end else begin
+-      rst <= 1'b0;
+-    end
++  always_ff @(posedge clk) begin
++    rst <= !rst_n;
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -269,7 +263,7 @@
+   assign d_slot = 9'(d_sequence >> stride);
+   assign d_distance = next_sequence - 23'd1 - d_sequence;
+   assign d_in_range = (d_distance >> (5'd9 + {3'd0, stride})) == '0;
+-  assign d_stamp = !command_enter && (d_info.kind == KIND_SEND) && d_sampled && d_in_range;
++  assign d_stamp = !command_enter && (d_info.kind == KIND_SEND) && d_sampled;
+   assign d_probe = !command_enter && (d_info.kind == KIND_ACK) && d_sampled && d_in_range;
+ 
+   // D: pick the sampled sequence of each group of 2^stride
+--- a/rtl/cce_top.sv
++++ b/rtl/cce_top.sv
+@@ -83,8 +83,8 @@
+   output logic [34:0] scan_out
+ );
+ 
+-  // The synchronizers and the slices' reset register take their domain's reset
+-  // asynchronously, every other register synchronously.
++  // The synchronizers take their domain's reset asynchronously, every other
++  // register synchronously.
+   /* verilator lint_off SYNCASYNCNET */
+   logic              core_reset_n;
+   logic              apb_reset_n;
+@@ -160,13 +160,8 @@
+     .sync_rst_n  (apb_reset_n)
+   );
+ 
+-  // pass the core reset to the slices, asserted at once
+-  always_ff @(posedge clk or negedge core_reset_n) begin
+-    if (!core_reset_n) begin
+-      slice_reset_n <= 1'b0;
+-    end else begin
+-      slice_reset_n <= 1'b1;
+-    end
++  always_ff @(posedge clk) begin
++    slice_reset_n <= core_reset_n;
+   end
+ 
+   // cross from apb_clk
 --- a/tb/cce_model_pkg.sv
 +++ b/tb/cce_model_pkg.sv
 @@ -684,12 +684,6 @@

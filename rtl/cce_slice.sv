@@ -172,8 +172,14 @@ module cce_slice
   logic [22:0] next_sequence;
 
   // take the reset through the slice's own register
-  always_ff @(posedge clk) begin
-    rst <= !rst_n;
+  // It is set as soon as rst_n falls, so that no port hands over at the edges that a
+  // registered reset would miss, and released at a clk edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst <= 1'b1;
+    end else begin
+      rst <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -263,7 +269,7 @@ module cce_slice
   assign d_slot = 9'(d_sequence >> stride);
   assign d_distance = next_sequence - 23'd1 - d_sequence;
   assign d_in_range = (d_distance >> (5'd9 + {3'd0, stride})) == '0;
-  assign d_stamp = !command_enter && (d_info.kind == KIND_SEND) && d_sampled;
+  assign d_stamp = !command_enter && (d_info.kind == KIND_SEND) && d_sampled && d_in_range;
   assign d_probe = !command_enter && (d_info.kind == KIND_ACK) && d_sampled && d_in_range;
 
   // D: pick the sampled sequence of each group of 2^stride

@@ -83,8 +83,8 @@ module cce_top (
   output logic [34:0] scan_out
 );
 
-  // The synchronizers take their domain's reset asynchronously, every other
-  // register synchronously.
+  // The synchronizers and the slices' reset register take their domain's reset
+  // asynchronously, every other register synchronously.
   /* verilator lint_off SYNCASYNCNET */
   logic              core_reset_n;
   logic              apb_reset_n;
@@ -160,8 +160,13 @@ module cce_top (
     .sync_rst_n  (apb_reset_n)
   );
 
-  always_ff @(posedge clk) begin
-    slice_reset_n <= core_reset_n;
+  // pass the core reset to the slices, asserted at once
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      slice_reset_n <= 1'b0;
+    end else begin
+      slice_reset_n <= 1'b1;
+    end
   end
 
   // cross from apb_clk
