@@ -15,10 +15,11 @@ include flow/checks.mk
 # The late kit update's ECO
 include eco/eco.mk
 
-# The functional ECOs of releases 1.1 and 1.2
+# The functional ECOs of releases 1.1, 1.2 and 1.4
 include tools/eco.mk
 include eco/functional.mk
 include eco/ring_range.mk
+include eco/send_reset.mk
 
 # The 512-connection derivative
 include tools/derivative.mk
@@ -322,17 +323,17 @@ power-sources: pdn-top
 # don't depend on one another, and counts them
 CI_OUT = build/ci
 CI_STEPS = ci-kit-update ci-slice-function ci-top-function ci-slice-place ci-slice-equivalence ci-slice-early \
-  ci-top-early ci-slice-eco3-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
+  ci-top-early ci-slice-eco4-synthesis ci-512-slice-function ci-512-top-function ci-512-slice-place \
   ci-512-slice-equivalence ci-512-slice-early ci-512-top-early ci-512-top-place
 .PHONY: ci $(CI_STEPS)
 
 ci: $(CI_STEPS)
 
-# The late kit update's banned list and scaled rules, which release 1.2's configurations
+# The late kit update's banned list and scaled rules, which release 1.4's configurations
 # name in their corners; the other steps start once this is done
 ci-kit-update: eco-kit
 
-# Bench, coverage and mutants on the RTL of release 1.2
+# Bench, coverage and mutants on the RTL of release 1.4
 # The four levels run side by side on 16 jobs in all. A mutant's runs go one after another on
 # one job, so each level gets jobs by its mutant work. The derivative's slice has about 60% of
 # its top's, but its mutant bench takes the longest to build, so it gets nearly as many jobs.
@@ -341,11 +342,11 @@ CI_TOP_JOBS ?= 3
 CI_512_SLICE_JOBS ?= 5
 CI_512_TOP_JOBS ?= 6
 
-ci-slice-function:
-	signoff run signoff/cce_slice_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_SLICE_JOBS)
+ci-slice-function: sram-power-view
+	signoff run signoff/cce_slice_eco4.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function -j $(CI_SLICE_JOBS)
 
-ci-top-function:
-	signoff run signoff/cce_top_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_TOP_JOBS)
+ci-top-function: sram-power-view
+	signoff run signoff/cce_top_eco4.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(CI_TOP_JOBS)
 
 # The slice through placement from release 1.0's RTL, the start of every released layout,
 # held to its floorplan and scan targets
@@ -360,17 +361,17 @@ ci-slice-early: place-slice
 ci-top-early: synth-top
 	signoff run signoff/cce_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early -j $(THREADS)
 
-# The ECO's syntheses of the release 1.2 RTL, proved equal to it
-ci-slice-eco3-synthesis: equiv-synth-slice-eco3
+# The ECO's syntheses of the release 1.4 RTL, proved equal to it
+ci-slice-eco4-synthesis: equiv-synth-slice-eco4
 
 # The 512-connection derivative: bench, coverage and mutants of both levels, the slice
 # through placement held to its floorplan and proved equal to the RTL, the early
 # sign-off of both levels, and the top through placement held to its floorplan
-ci-512-slice-function: derivative-sources
-	signoff run signoff/cce_slice_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_512_SLICE_JOBS)
+ci-512-slice-function: derivative-eco-sources sram-power-view
+	signoff run signoff/cce_slice_512_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_512_function -j $(CI_512_SLICE_JOBS)
 
-ci-512-top-function: derivative-sources
-	signoff run signoff/cce_top_512.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_512_function -j $(CI_512_TOP_JOBS)
+ci-512-top-function: derivative-eco-sources sram-power-view
+	signoff run signoff/cce_top_512_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_512_function -j $(CI_512_TOP_JOBS)
 
 ci-512-slice-place: place-slice-512 check-slice-512 test-check-slice-512
 
@@ -389,30 +390,32 @@ ci-512-top-place: place-top-512 check-top-512 test-check-top-512
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off of release 1.2 from RTL to GDS, then the project's own checks beside it.
-# Release 1.0's and 1.1's layouts are rebuilt as the bases of the ECOs, with the stage sums
+# Sign-off of release 1.4 from RTL to GDS, at 256 and 512 connections, then the project's own
+# checks beside it.
+# Release 1.0's to 1.3's layouts are rebuilt as the bases of the ECOs, with the stage sums
 # they were built with, but no longer signed off here: their RTL has the faults that the
-# later releases fix. signoff-release-1.0 and signoff-release-1.1 run their sign-off. Each
-# part runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS = --release applies the release bars.
-# The 512-connection derivative is built and signed off in the same run, after release
-# 1.2, with the same bars (SIGNOFF_512_FLAGS follows SIGNOFF_FLAGS).
-# The layouts, and every other file that both branches read, are built first, the ECO
-# chain and the derivative side by side on THREADS cores each. The sign-off runs and the
-# checks that read them then go one after another, and beside them the proofs, the
-# four-state run and the self-tests, on SIDE_THREADS cores.
-SIGNOFF_CHAIN = signoff-slice-eco3 signoff-top-eco3 check-eco3 signoff-slice-512 signoff-top-512 check-512 \
-  check-512-selftest
-SIGNOFF_SIDE = equiv-slice-eco3 check-xprop check-selftest check-eco3-selftest equiv-slice-512 equiv-top-512
-SIGNOFF_LAYOUTS = layouts-release-1.1 handoff-eco3 layouts-512 power-sources-512 $(CELL_MODELS)
+# later releases fix. signoff-release-1.0, signoff-release-1.1 and signoff-release-1.3 run
+# their sign-off. Each part runs even when one before it fails, and the target fails if any
+# did. SIGNOFF_FLAGS = --release applies the release bars.
+# The layouts, and every other file that both connection counts read, are built first, the
+# two ECO chains side by side on THREADS cores each. The sign-off runs and the checks that
+# read them then go one after another, and beside them the proofs, the four-state run and
+# the self-tests, on SIDE_THREADS cores.
+SIGNOFF_CHAIN = signoff-slice-eco4 signoff-top-eco4 check-eco4 signoff-slice-512-eco signoff-top-512-eco \
+  check-512-eco check-512-eco-selftest
+SIGNOFF_SIDE = equiv-slice-eco4 equiv-top-eco4 check-selftest check-eco4-selftest equiv-slice-512-eco equiv-top-512-eco
+SIGNOFF_LAYOUTS = handoff-eco4 handoff-512-eco power-sources-512 sram-power-view $(CELL_MODELS)
 RELEASE_1_0_PARTS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
   check-flat-timing check-cells check-ir-sum check-scan check-xprop check-eco
 RELEASE_1_1_PARTS = signoff-slice-eco2 signoff-top-eco2 check-eco2 equiv-slice-eco2 check-xprop check-eco2-selftest
+RELEASE_1_3_PARTS = signoff-slice-eco3 signoff-top-eco3 check-eco3 signoff-slice-512 signoff-top-512 check-512 \
+  check-512-selftest equiv-slice-eco3 check-xprop check-eco3-selftest equiv-slice-512 equiv-top-512
 SIGNOFF_JOBS ?= $(THREADS)
 SIDE_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-chain signoff-side signoff-layouts signoff-release-1.0 signoff-release-1.1 \
-  layouts-release-1.0 layouts-release-1.1 $(filter signoff-%,$(SIGNOFF_CHAIN) $(RELEASE_1_0_PARTS) $(RELEASE_1_1_PARTS))
+.PHONY: signoff signoff-chain signoff-side signoff-layouts signoff-release-1.0 signoff-release-1.1 signoff-release-1.3 \
+  layouts-release-1.0 layouts-release-1.1 layouts-release-1.3 \
+  $(filter signoff-%,$(SIGNOFF_CHAIN) $(RELEASE_1_0_PARTS) $(RELEASE_1_1_PARTS) $(RELEASE_1_3_PARTS))
 
 signoff:
 	@failed=0; \
@@ -421,7 +424,7 @@ signoff:
 	if [ $$failed = 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: a part failed"; fi; \
 	exit $$failed
 
-# The ECO chain and the derivative share no stage, so make runs them two at a time
+# The two ECO chains share no stage after release 1.3's layouts, so make runs them two at a time
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
 signoff-chain:
@@ -436,9 +439,16 @@ signoff-release-1.0:
 signoff-release-1.1: release-1.1-sources
 	$(MAKE) -k $(RELEASE_1_1_PARTS) XPROP_RTL="$(RELEASE_1_1_RTL)"
 
+# Release 1.3: release 1.2's layouts at 256 connections and the derivative at 512, one
+# sign-off run at a time
+signoff-release-1.3: release-1.3-sources layouts-release-1.3
+	$(MAKE) -k -j 1 $(RELEASE_1_3_PARTS) XPROP_RTL="$(RELEASE_1_3_RTL)"
+
 layouts-release-1.0: handoff-frozen handoff-eco
 
 layouts-release-1.1: layouts-release-1.0 handoff-eco2
+
+layouts-release-1.3: layouts-release-1.1 handoff-eco3 layouts-512 power-sources-512 $(CELL_MODELS)
 
 signoff-slice-eco3: handoff-eco3
 	signoff run signoff/$(SLICE)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -17,7 +17,7 @@
     "rtl/cce_picker_first.sv",
     "rtl/cce_picker_queue.sv",
     "rtl/cce_grant_picker.sv",
-    "build/derivative/rtl/cce_slice_512.sv"
+    "build/derivative_eco/rtl/cce_slice_512.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,7 +44,7 @@
       "rtl/cce_reset_sync.sv",
       "rtl/cce_sync.sv",
       "rtl/cce_time_base.sv",
-      "build/derivative/rtl/cce_top_512.sv",
+      "build/derivative_eco/rtl/cce_top_512.sv",
       "tb/cce_model_pkg.sv",
       "tb/cce_tb_traffic_pkg.sv",
       "tb/cce_tb.sv"

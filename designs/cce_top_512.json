@@ -20,13 +20,13 @@
     "rtl/cce_reset_sync.sv",
     "rtl/cce_secded_decoder.sv",
     "rtl/cce_secded_encoder.sv",
-    "build/derivative/rtl/cce_slice_512.sv",
+    "build/derivative_eco/rtl/cce_slice_512.sv",
     "rtl/cce_sram_1r1w.sv",
     "rtl/cce_state_memory.sv",
     "rtl/cce_sync.sv",
     "rtl/cce_time_base.sv",
     "rtl/cce_timestamp_ring.sv",
-    "build/derivative/rtl/cce_top_512.sv",
+    "build/derivative_eco/rtl/cce_top_512.sv",
     "rtl/cce_window_arithmetic.sv"
   ],
   "inc": [],

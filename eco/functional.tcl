@@ -278,8 +278,11 @@ puts "After the ECO, functional mode: $timing_after"
 report_check_types -max_slew -max_capacitance -violators > $reports/after_electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/after_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/after_hold.rpt
-report_checks -path_delay max -scenes slow -through [get_nets eco_stride_*] -group_path_count 5 -digits 1 \
-  > $reports/after_patch_paths.rpt
+set stream [open $reports/after_patch_paths.rpt w]
+close $stream
+foreach name $patch_nets {
+  report_checks -path_delay max -scenes slow -through [get_nets $name] -digits 1 >> $reports/after_patch_paths.rpt
+}
 
 # Sort the logic cells by what happened to them
 set after [cell_states]
