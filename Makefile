@@ -246,7 +246,7 @@ handoff = rm -rf $(HANDOFF)/$(3)/$(2) && mkdir -p $(HANDOFF)/$(3)/$(2) && \
   ls $(HANDOFF)/$(3)/$(2)
 
 .PHONY: views handoff-frozen handoff-eco commit-views
-views: handoff-frozen handoff-eco handoff-eco2 handoff-eco3 handoff-512
+views: handoff-frozen handoff-eco handoff-eco2 handoff-eco3 handoff-512 handoff-eco4 handoff-512-eco
 
 handoff-frozen: views-slice views-top
 	$(call mode_sdc,$(SLICE_BUILD),$(SLICE_PNR_ENV),$(SLICE),func)
@@ -267,7 +267,7 @@ handoff-eco: views-slice-eco views-top-eco
 # Copy the abstracts and timing models into views/, after a change that moves them
 commit-views: views
 	@for pair in frozen:$(SLICE) frozen:$(TOP) eco:$(SLICE) eco:$(TOP) eco2:$(SLICE) eco2:$(TOP) eco3:$(SLICE) eco3:$(TOP) \
-	    512:$(SLICE_512) 512:$(TOP_512); do \
+	    512:$(SLICE_512) 512:$(TOP_512) eco4:$(SLICE) eco4:$(TOP) 512_eco:$(SLICE_512) 512_eco:$(TOP_512); do \
 	  configuration=$${pair%%:*}; level=$${pair#*:}; \
 	  mkdir -p views/$$configuration/$$level && \
 	  cp $(HANDOFF)/$$configuration/$$level/*.lef $(HANDOFF)/$$configuration/$$level/*.lib views/$$configuration/$$level/ || exit 1; \
