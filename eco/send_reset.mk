@@ -413,3 +413,9 @@ signoff-slice-512-eco: handoff-512-eco power-sources-512 sram-power-view
 
 signoff-top-512-eco: handoff-512-eco power-sources-512 sram-power-view signoff-slice-512-eco
 	signoff run signoff/$(TOP_512)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Draw the release 1.4 slice for the README, the ECO's cells marked
+.PHONY: picture-slice-eco4
+picture-slice-eco4: final-slice-eco4
+	$(call stage,$(SLICE_ECO4_BUILD)/layout.png,$(SLICE_ECO4_BUILD)/final.def $(SLICE_CONFIG) eco/picture.tcl,$(SLICE_ECO4_ENV) DEF=$(SLICE_ECO4_BUILD)/final.def PICTURE=$(SLICE_ECO4_BUILD)/layout.png MARKED_CELLS='eco_send*' QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit eco/picture.tcl,$(SLICE_ECO4_BUILD)/logs/picture.log)
+	cp $(SLICE_ECO4_BUILD)/layout.png runs/$(SLICE)_eco4_layout.png
