@@ -84,6 +84,18 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 72   slice  512: closing, PASS         f374bbc   +69.4   0    +12.7   0          0      11,838      22
 73   top    512: closing, PASS         735d5c4   +52.7   0    +17.2   0          0      4,264       22
 74   both   512: closing, own checks   735d5c4   +48.4   0    +12.0   n/a        n/a    n/a         22
+75   slice  release 1.3, PASS          10c9663   +35.0   0    +12.9   0          0      7,534       24
+76   top    release 1.3, PASS          10c9663   +60.9   0    +18.0   0          0      4,150       24
+77   both   release 1.3, own checks    10c9663   +34.2   0    +12.9   n/a        n/a    n/a         24
+78   slice  512: release 1.3, PASS     10c9663   +69.4   0    +12.7   0          0      11,838      24
+79   top    512: release 1.3, PASS     10c9663   +52.7   0    +17.2   0          0      4,264       24
+80   both   512: 1.3, own checks       10c9663   +48.4   0    +12.0   n/a        n/a    n/a         24
+81   both   bench, 1.3 RTL, FAIL       694e8d5   n/a     n/a  n/a     n/a        n/a    n/a         25
+82   both   bench, mended RTL          8b4817d   n/a     n/a  n/a     n/a        n/a    n/a         25
+83   slice  1.4 ECO, --only            c67e878   +29.3   0    +12.9   n/a        n/a    n/a         26
+84   top    1.4 ECO, --only            c67e878   +60.9   0    +18.0   n/a        n/a    n/a         26
+85   slice  512: 1.4 ECO, --only       c67e878   +69.3   0    +12.7   n/a        n/a    n/a         26
+86   top    512: 1.4 ECO, --only       c67e878   +52.7   0    +17.2   n/a        n/a    n/a         26
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -136,6 +148,13 @@ where marked), run 69 the closing layout with the flat check on the flow's
 extraction, runs 70 and 71 sign-off runs of it with ``--only``, runs 72 and 73
 its whole sign-off runs recorded in ``signoff.csv``, and run 74 the own
 checks on their parasitics.
+
+Runs 75 to 80 are release 1.3's ``make signoff`` with the release bars from a
+clean checkout of commit 10c9663 (record 24). Runs 81 and 82 are the bench
+with the late send, reset edge and first access checks on release 1.3's RTL,
+which fails, and on the mended RTL (record 25). Runs 83 to 86 are sign-off
+with ``--only frozen,slack,electrical`` on release 1.4's ECO layouts (record
+26).
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
