@@ -114,12 +114,14 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into ``build/handoff``:
-release 1.2 in ``eco3``, release 1.1 in ``eco2``, and release 1.0's frozen
-layouts and late kit update in ``frozen`` and ``eco``. Integrate release 1.2.
-The abstracts and timing models are also committed in ``views/``, and
-sign-off compares them with every rebuild. The abstracts of releases 1.1 and
-1.2 equal those of the late kit update, since their ECOs keep every pin and
-the outline.
+release 1.4 in ``eco4`` (and ``512_eco`` for the derivative), release 1.2 in
+``eco3``, release 1.1 in ``eco2``, and release 1.0's frozen layouts and late
+kit update in ``frozen`` and ``eco``. Integrate release 1.4 once its release
+run is made, and release 1.3 (``eco3`` and ``512``) until then. The
+abstracts and timing models are also committed in ``views/``, and sign-off
+compares them with every rebuild. The abstracts of releases 1.1 to 1.4 equal
+those of the late kit update, since their ECOs keep every pin and the
+outline.
 
 ======================================  ================================================  ==============================================
 View                                    How it is made                                    What it is checked against
@@ -172,6 +174,15 @@ stride-change rule and the counters stay as they are, and the range check is
 now exact up to 512 x 2^k packets outstanding (Sandfly-CCE specification,
 section Ring entry).
 
+Release 1.4 mends the ring write of a send reported after its sequence has
+left the last 512 x 2^k granted (finding D13 of the design review), which
+otherwise rewrote the slot of the packet 512 x 2^k later, and asserts the
+slices' reset registers asynchronously, so that no port hands over at any
+``clk`` edge while ``rst_n`` is low (D14). For software nothing changes but
+that a send reported that late gives no delay sample, and its acknowledgment
+counts in ``stat_events`` bit 2. It was made as a functional ECO on release
+1.3's routed databases at both connection counts.
+
 The design holds no spare cells, so no ECO of it can be metal-only: a change
 of logic adds cells on the base layers, and the masks of every layer that
 the new cells and their wires reach change with it.
@@ -185,9 +196,9 @@ register map and software sequence are those of ``cce_top`` above, and
 connection numbers run from 0 to 511 on each port. Its pins stand where the
 top's do, on a larger die: the port groups on the north and south edges over
 their slices, the clock, resets, APB and scan ports on the west edge. The
-README's section on the derivative gives its sign-off state and open items,
-and release 1.2 stays the block to integrate until the derivative is
-released. ``make views`` writes its hand-off views into ``build/handoff/512``
+README's section on the derivative gives its sign-off state and open items.
+The derivative is released in release 1.3, and release 1.4 holds its mend.
+``make views`` writes its hand-off views into ``build/handoff/512``
 (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, parasitics by corner
 and constraints by mode), and the abstracts and Liberty models are committed
 in ``views/512``.
