@@ -274,6 +274,17 @@ check-eco4-scan: $(CELL_MODELS)
 check-eco4-xprop:
 	@$(SUBMAKE) check-xprop XPROP=$(ECO4_CHECKS)/xprop
 
+# Each SRAM counts 5 mW in the slice's sign-off power report
+# $(call sram_power,RUN,SRAMS)
+sram_power = python3 scripts/sram_power_check.py --report $(SIGNOFF_RUNS)/$(1)/power/instances.tsv --count $(2) --mw 5.0
+
+.PHONY: check-eco4-sram-power check-512-eco-sram-power
+check-eco4-sram-power:
+	@$(call sram_power,$(SLICE)_eco4,6)
+
+check-512-eco-sram-power:
+	@$(call sram_power,$(SLICE_512)_eco,10)
+
 check-eco4:
 	@failed=0; \
 	$(SUBMAKE) check-eco4-compare || failed=1; \
@@ -282,6 +293,7 @@ check-eco4:
 	$(SUBMAKE) check-eco4-ir-sum || failed=1; \
 	$(SUBMAKE) check-eco4-scan || failed=1; \
 	$(SUBMAKE) check-eco4-xprop || failed=1; \
+	$(SUBMAKE) check-eco4-sram-power || failed=1; \
 	$(call verdict,own checks of the release 1.4 layouts)
 
 # Self-test: the ECO's own checks must each fail on a bad input
@@ -306,6 +318,8 @@ check-eco4-selftest:
 	  --frozen $(SLICE_ECO3_BUILD)/final.def --eco $(SELFTEST)/moved_cells.def --banned $(BANNED_CELLS) \
 	  --touched-limit $(ECO2_TOUCHED_LIMIT)); \
 	rm -f $(SELFTEST)/moved_cells.def; \
+	$(call expect_failure,sram_power,^FAIL u_ring.g_sram.0..u_sram.u_macro counts 4.4341 mW,python3 scripts/sram_power_check.py \
+	  --report tests/cases/sram_power_report.tsv --count 2 --mw 5.0); \
 	$(call verdict,self-test of the release 1.4 checks)
 
 # Release 1.3's routed netlist against the new synthesis, as it was and with the registers
@@ -365,6 +379,7 @@ check-512-eco: derivative-eco-sources $(CELL_MODELS)
 	  TOP_512_CHECK_DEF=$(TOP_512_ECO_CHECK_DEF) || failed=1; \
 	$(SUBMAKE) check-spares-512 SPARES_512=$(ECO_512_CHECKS)/spares SLICE_512_CHECK_DEF=$(SLICE_512_ECO_CHECK_DEF) \
 	  TOP_512_CHECK_DEF=$(TOP_512_ECO_CHECK_DEF) || failed=1; \
+	$(SUBMAKE) check-512-eco-sram-power || failed=1; \
 	$(call verdict,own checks of the derivative's release 1.4 layouts)
 
 # Self-test: the unpatched slice against the new synthesis, a moved cell, a banned master,
