@@ -276,7 +276,7 @@ check-eco4-xprop:
 
 # Each SRAM counts 5 mW in the slice's sign-off power report
 # $(call sram_power,RUN,SRAMS)
-sram_power = python3 scripts/sram_power_check.py --report $(SIGNOFF_RUNS)/$(1)/power/instances.tsv --count $(2) --mw 5.0
+sram_power = python3 scripts/sram_power_check.py --run $(SIGNOFF_RUNS)/$(1) --count $(2) --mw 5.0
 
 .PHONY: check-eco4-sram-power check-512-eco-sram-power
 check-eco4-sram-power:
@@ -319,7 +319,7 @@ check-eco4-selftest:
 	  --touched-limit $(ECO2_TOUCHED_LIMIT)); \
 	rm -f $(SELFTEST)/moved_cells.def; \
 	$(call expect_failure,sram_power,^FAIL u_ring.g_sram.0..u_sram.u_macro counts 4.4341 mW,python3 scripts/sram_power_check.py \
-	  --report tests/cases/sram_power_report.tsv --count 2 --mw 5.0); \
+	  --run tests/cases/sram_power_liberty --count 2 --mw 5.0); \
 	$(call verdict,self-test of the release 1.4 checks)
 
 # Release 1.3's routed netlist against the new synthesis, as it was and with the registers
