@@ -81,3 +81,59 @@ leakage). Release 1.4's slice configurations give ``[power] macro_mw`` =
 5.0 and read a copy of the SRAM's view without internal power and with its
 leakage zero (``scripts/sram_power_view.py``, written into ``build/power``),
 so each instance counts exactly 5 mW.
+
+Sign-off
+--------
+
+Whole sign-off runs on the main checkout, with ``--record`` (the first runs of
+these configurations, so their figures were written to ``runs/signoff.csv``
+and not compared)::
+
+    SIGNOFF PASS cce_slice_eco4: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS cce_top_eco4: 31 passed; not applicable: antenna, faults, record
+
+The first slice run was stopped: its ``rtl`` check failed on the design
+description, which still said that ``rst_n`` resets the slice synchronously
+(``fail sync/rst_n: the design's JSON says "sync": true, but rst_n resets
+registers only asynchronously``). Release 1.4's slice descriptions now say
+``"sync": false``, and the run above passed with it.
+
+=============================  ==================  ================
+Figure                         ``cce_slice_eco4``  ``cce_top_eco4``
+=============================  ==================  ================
+Setup slack, SS                +29.3 ps            +60.9 ps
+Hold slack, FF                 +12.9 ps            +18.0 ps
+Power (workload)               40.56 mW            329.94 mW
+Cell area                      7,539 um2           4,150 um2
+Wire length                    349,592 um          376,673 um
+Static IR drop (worst rail)    0.304%              1.341%
+Mutants caught, all / control  97% / 90%           100% / 100%
+=============================  ==================  ================
+
+Each SRAM of the slice counts 5.000 to 5.003 mW (30.006 mW of macro power for
+six), by ``make check-eco4-sram-power`` on the run's power report. The slice's
+drop did not move (VDD 0.186%, VSS 0.304%): its worst points are at clock
+buffers inside the logic, away from the SRAMs' supply pins. The top's drop
+rose from 1.229% to 1.341% with the slices' higher power.
+
+Own checks
+----------
+
+Every own check of release 1.4's 256-connection levels passed on the sign-off
+runs' layouts, netlists and parasitics (``make check-eco4``, run 89): the
+compare with release 1.3's layouts (0 banned instances, 7 cells of the slice
+and 1 of the top touched, 0.01%), flat timing (setup +23.6 ps at SS, hold
++12.9 ps at FF, skew 52.7 and 34.0 ps, latest sink 564.1 ps, ports +35.2 ps
+in at SS and +97.9 ps out hold at FF), cells, the IR sum (VDD 0.186% + 1.341%
+= 1.527%, VSS 0.304% + 1.234% = 1.538%), scan shift of every chain through the
+closed chains, and the four-state run; the SRAM power check and
+``check-eco4-selftest`` (six planted faults, each caught) were run beside
+it. Flat setup is 10.6 ps below release 1.2's +34.2 ps.
+
+Not run
+-------
+
+The whole sign-off runs of ``cce_slice_512_eco`` and ``cce_top_512_eco`` and
+``make check-512-eco`` on their parasitics were not run. Of the derivative's
+ECO levels, sign-off's ``frozen``, ``slack`` and ``electrical`` checks, the
+compare with release 1.3's layouts and every proof have passed.

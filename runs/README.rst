@@ -96,6 +96,9 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 84   top    1.4 ECO, --only            c67e878   +60.9   0    +18.0   n/a        n/a    n/a         26
 85   slice  512: 1.4 ECO, --only       c67e878   +69.3   0    +12.7   n/a        n/a    n/a         26
 86   top    512: 1.4 ECO, --only       c67e878   +52.7   0    +17.2   n/a        n/a    n/a         26
+87   slice  1.4 ECO, PASS              460f685   +29.3   0    +12.9   0          0      7,539       26
+88   top    1.4 ECO, PASS              460f685   +60.9   0    +18.0   0          0      4,150       26
+89   both   1.4 ECO, own checks        460f685   +23.6   0    +12.9   n/a        n/a    n/a         26
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -153,8 +156,10 @@ Runs 75 to 80 are release 1.3's ``make signoff`` with the release bars from a
 clean checkout of commit 10c9663 (record 24). Runs 81 and 82 are the bench
 with the late send, reset edge and first access checks on release 1.3's RTL,
 which fails, and on the mended RTL (record 25). Runs 83 to 86 are sign-off
-with ``--only frozen,slack,electrical`` on release 1.4's ECO layouts (record
-26).
+with ``--only frozen,slack,electrical`` on release 1.4's ECO layouts, runs 87
+and 88 the whole sign-off runs of its 256-connection levels on the main
+checkout, recorded in ``signoff.csv``, and run 89 the own checks on their
+parasitics (record 26).
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.

@@ -79,6 +79,22 @@ cce_slice_eco3,setup_slack_ns,0.034994
 cce_slice_eco3,synth_cells,43691
 cce_slice_eco3,timed_endpoints,37960
 cce_slice_eco3,wire_length_um,349237
+cce_slice_eco4,bench_cycles,6000
+cce_slice_eco4,bench_events_per_cycle,1
+cce_slice_eco4,bench_traffic_end_ns,17067
+cce_slice_eco4,bench_traffic_start_ns,9567
+cce_slice_eco4,cell_area_um2,7538.73
+cce_slice_eco4,core_area_um2,16404.6
+cce_slice_eco4,die_area_um2,16968.8
+cce_slice_eco4,excepted_endpoints,0
+cce_slice_eco4,exceptions,2
+cce_slice_eco4,hold_slack_ns,0.012938
+cce_slice_eco4,period_ns,1.25
+cce_slice_eco4,power_mw,40.5624
+cce_slice_eco4,setup_slack_ns,0.029255
+cce_slice_eco4,synth_cells,43337
+cce_slice_eco4,timed_endpoints,37958
+cce_slice_eco4,wire_length_um,349592
 cce_top,bench_cycles,6000
 cce_top,bench_events_per_cycle,1
 cce_top,bench_traffic_end_ns,17067
@@ -164,3 +180,20 @@ cce_top_eco3,setup_slack_ns,0.060871
 cce_top_eco3,synth_cells,16598
 cce_top_eco3,timed_endpoints,23196
 cce_top_eco3,wire_length_um,376667
+cce_top_eco4,bench_cycles,6000
+cce_top_eco4,bench_events_per_cycle,1
+cce_top_eco4,bench_traffic_end_ns,17067
+cce_top_eco4,bench_traffic_start_ns,9567
+cce_top_eco4,cell_area_um2,4149.89
+cce_top_eco4,core_area_um2,169107
+cce_top_eco4,die_area_um2,172770
+cce_top_eco4,excepted_endpoints,336
+cce_top_eco4,exceptions,14
+cce_top_eco4,hold_slack_ns,0.01797
+cce_top_eco4,max_delays_ns,11.25
+cce_top_eco4,period_ns,1.25
+cce_top_eco4,power_mw,329.939
+cce_top_eco4,setup_slack_ns,0.060883
+cce_top_eco4,synth_cells,16619
+cce_top_eco4,timed_endpoints,23194
+cce_top_eco4,wire_length_um,376673
