@@ -31,6 +31,22 @@ cce_slice_512,setup_slack_ns,0.069415
 cce_slice_512,synth_cells,72775
 cce_slice_512,timed_endpoints,53964
 cce_slice_512,wire_length_um,593565
+cce_slice_512_eco,bench_cycles,6000
+cce_slice_512_eco,bench_events_per_cycle,1
+cce_slice_512_eco,bench_traffic_end_ns,17067
+cce_slice_512_eco,bench_traffic_start_ns,9567
+cce_slice_512_eco,cell_area_um2,11840.5
+cce_slice_512_eco,core_area_um2,26072.5
+cce_slice_512_eco,die_area_um2,26782.6
+cce_slice_512_eco,excepted_endpoints,0
+cce_slice_512_eco,exceptions,2
+cce_slice_512_eco,hold_slack_ns,0.012729
+cce_slice_512_eco,period_ns,1.25
+cce_slice_512_eco,power_mw,66.3227
+cce_slice_512_eco,setup_slack_ns,0.069292
+cce_slice_512_eco,synth_cells,71847
+cce_slice_512_eco,timed_endpoints,53962
+cce_slice_512_eco,wire_length_um,593754
 cce_slice_eco,bench_cycles,6000
 cce_slice_eco,bench_events_per_cycle,1
 cce_slice_eco,bench_traffic_end_ns,17067
@@ -129,6 +145,23 @@ cce_top_512,setup_slack_ns,0.052686
 cce_top_512,synth_cells,16590
 cce_top_512,timed_endpoints,23196
 cce_top_512,wire_length_um,367156
+cce_top_512_eco,bench_cycles,6000
+cce_top_512_eco,bench_events_per_cycle,1
+cce_top_512_eco,bench_traffic_end_ns,17067
+cce_top_512_eco,bench_traffic_start_ns,9567
+cce_top_512_eco,cell_area_um2,4263.88
+cce_top_512_eco,core_area_um2,255541
+cce_top_512_eco,die_area_um2,260034
+cce_top_512_eco,excepted_endpoints,336
+cce_top_512_eco,exceptions,14
+cce_top_512_eco,hold_slack_ns,0.017242
+cce_top_512_eco,max_delays_ns,11.25
+cce_top_512_eco,period_ns,1.25
+cce_top_512_eco,power_mw,536.553
+cce_top_512_eco,setup_slack_ns,0.052686
+cce_top_512_eco,synth_cells,16661
+cce_top_512_eco,timed_endpoints,23194
+cce_top_512_eco,wire_length_um,366992
 cce_top_eco,bench_cycles,6000
 cce_top_eco,bench_events_per_cycle,1
 cce_top_eco,bench_traffic_end_ns,17067
