@@ -357,7 +357,9 @@ check-512-eco-compare:
 	  --banned $(BANNED_CELLS) --touched-limit $(ECO2_TOUCHED_LIMIT) 2>&1 | tee $(ECO_512_CHECKS)/compare_$(TOP_512).log || failed=1; \
 	$(call verdict,the derivative's release 1.4 against release 1.3's layouts)
 
+# Cells of both levels; the top reads the derivative slice's abstract
 check-512-eco-cells: CELLS = $(ECO_512_CHECKS)/cells
+check-512-eco-cells: CELL_LEFS = $(KIT_LEFS) $(SLICE_512_ECO_VIEWS)/$(SLICE_512).lef
 check-512-eco-cells:
 	@mkdir -p $(CELLS)
 	@failed=0; \
