@@ -116,8 +116,7 @@ Hand-off views
 ``make views`` writes the views of both levels into ``build/handoff``:
 release 1.4 in ``eco4`` (and ``512_eco`` for the derivative), release 1.2 in
 ``eco3``, release 1.1 in ``eco2``, and release 1.0's frozen layouts and late
-kit update in ``frozen`` and ``eco``. Integrate release 1.4 once its release
-run is made, and release 1.3 (``eco3`` and ``512``) until then. The
+kit update in ``frozen`` and ``eco``. Integrate release 1.4. The
 abstracts and timing models are also committed in ``views/``, and sign-off
 compares them with every rebuild. The abstracts of releases 1.1 to 1.4 equal
 those of the late kit update, since their ECOs keep every pin and the
@@ -197,14 +196,14 @@ connection numbers run from 0 to 511 on each port. Its pins stand where the
 top's do, on a larger die: the port groups on the north and south edges over
 their slices, the clock, resets, APB and scan ports on the west edge. The
 README's section on the derivative gives its sign-off state and open items.
-The derivative is released in release 1.3, and release 1.4 holds its mend.
-``make views`` writes its hand-off views into ``build/handoff/512``
+The derivative is released in release 1.4, with its mend.
+``make views`` writes its hand-off views into ``build/handoff/512_eco``
 (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, parasitics by corner
 and constraints by mode), and the abstracts and Liberty models are committed
-in ``views/512``.
+in ``views/512_eco``; release 1.3's, before the mend, are in ``512``.
 
 =============================  ==================================  ====================================
-Figure                         ``cce_top``, release 1.2            ``cce_top_512``
+Figure                         ``cce_top``, release 1.4            ``cce_top_512``
 =============================  ==================================  ====================================
 Connections a port             256                                 512
 Slice die                      112.428 x 150.930 um (16,969 um2)   141.102 x 189.810 um (26,782.6 um2)
@@ -214,8 +213,8 @@ SRAM clock pins                96                                  160
 SRAM power at 5 mW each        240 mW                              400 mW
 Spare cells                    none                                45 groups a slice, 60 in the top
 Spare flip-flops               none                                90 a slice, 80 in the top
-Clock pin latency, SS          see ``views/eco3``                  446 to 504 ps (min to max tree path)
-Clock pin latency, FF          see ``views/eco3``                  304 to 354 ps
+Clock pin latency, SS          see ``views/eco4``                  446 to 504 ps (min to max tree path)
+Clock pin latency, FF          see ``views/eco4``                  304 to 354 ps
 Kit                            late kit update by ECO              late kit update from synthesis
 =============================  ==================================  ====================================
 

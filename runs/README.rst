@@ -99,6 +99,18 @@ Run  Level  Stage reached              Commit    WNS     TNS  Hold    Overflow  
 87   slice  1.4 ECO, PASS              460f685   +29.3   0    +12.9   0          0      7,539       26
 88   top    1.4 ECO, PASS              460f685   +60.9   0    +18.0   0          0      4,150       26
 89   both   1.4 ECO, own checks        460f685   +23.6   0    +12.9   n/a        n/a    n/a         26
+90   slice  1.4 release, PASS          18aed9f   +29.3   0    +12.9   0          0      7,539       27
+91   top    1.4 release, PASS          18aed9f   +60.9   0    +18.0   0          0      4,150       27
+92   both   1.4 release, own checks    18aed9f   +23.6   0    +12.9   n/a        n/a    n/a         27
+93   slice  512: 1.4, PASS, recorded   18aed9f   +69.3   0    +12.7   0          0      11,841      27
+94   top    512: 1.4, PASS, recorded   18aed9f   +52.7   0    +17.2   0          0      4,264       27
+95   both   512: 1.4, own checks       18aed9f   +43.6   0    +10.9   n/a        n/a    n/a         27
+96   slice  512: 1.4 release, PASS     fd93028   +69.3   0    +12.7   0          0      11,841      27
+97   top    512: 1.4 release, PASS     fd93028   +52.7   0    +17.2   0          0      4,264       27
+98   both   512: 1.4 rel., own checks  fd93028   +43.6   0    +10.9   n/a        n/a    n/a         27
+99   slice  1.4 release, PASS          fd93028   +29.3   0    +12.9   0          0      7,539       27
+100  top    1.4 release, PASS          fd93028   +60.9   0    +18.0   0          0      4,150       27
+101  both   1.4 release, own checks    fd93028   +23.6   0    +12.9   n/a        n/a    n/a         27
 ===  =====  =========================  ========  ======  ===  ======  =========  =====  ==========  ================
 
 Runs 11 and 14 give sign-off's figures; run 13 stands for three trials of the
@@ -160,6 +172,14 @@ with ``--only frozen,slack,electrical`` on release 1.4's ECO layouts, runs 87
 and 88 the whole sign-off runs of its 256-connection levels on the main
 checkout, recorded in ``signoff.csv``, and run 89 the own checks on their
 parasitics (record 26).
+
+Runs 90 to 101 are release 1.4's sign-off from a clean checkout (record 27):
+runs 90 to 92 the 256-connection levels with the release bars and their own
+checks at commit 18aed9f, runs 93 to 95 the derivative's first whole runs with
+``--record`` in the same build and its own checks, in which the cell count
+stopped on the wrong slice abstract, runs 96 to 98 the derivative with the
+release bars at commit fd93028, and runs 99 to 101 the 256-connection levels
+again with the release bars at that commit.
 
 The layouts are frozen at commit f639fb9: the routed databases of both
 levels that its flow builds are the start of the late kit update's ECO.
