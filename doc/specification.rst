@@ -458,9 +458,10 @@ A connection is free after reset. Setup makes it open with a profile and an
 initial window, in-flight count, sequences, last cut and cut pending all zero,
 and clears its picker fields (open set, headroom from the window). Setup is
 refused unless the connection is free, or closing with nothing in flight and
-no pending grants. Teardown moves an open connection to closing: it is never
-eligible again, its sends and acknowledgments are still counted, and it can be
-set up again once its in-flight and pending counts are zero. Teardown of a
+no pending grants. Teardown moves an open connection to closing: it is not
+eligible again after the cycle that section Grant picker gives, its sends and
+acknowledgments are still counted, and it can be set up again once its
+in-flight and pending counts are zero. Teardown of a
 free connection is refused. Release writes the whole state word zero (state
 free) and clears all its picker fields, whatever its state. It is meant for a
 connection whose counts can no longer reach zero, such as one closed by an
@@ -488,8 +489,9 @@ An uncorrectable error in a state word read by an event or a command (other
 than release) drops the event or command, writes the connection as closing
 with every other field zero, and is counted. The open bit and the headroom
 are written from that closed word and read 0. Events on the connection until
-its release leave its picker fields free, because it is never eligible and
-must be released. A single error is corrected, counted, and written back by
+its release leave its picker fields and every field of its state word but the
+state free, because it is never eligible and must be released. A single error
+is corrected, counted, and written back by
 the event's own write, because every event and command writes its connection's
 state word in stage W (a dropped event on a free connection writes the word
 back unchanged), except an event dropped for its format, which reads and
@@ -561,7 +563,8 @@ reset.
 While the core domain is in reset, no slice accepts an event or a command and
 no slice offers a grant: ``ev_ready``, ``gr_valid`` and ``cfg_ready`` are
 forced low by the slice's own reset register, at every ``clk`` edge at which
-``rst_n`` is low. An APB access that needs the
+``rst_n`` has been low for longer than the assertion path's delay (see the
+Sandfly-CCE integration notes, section Resets). An APB access that needs the
 core domain while ``rst_n`` is asserted (as seen through the APB side's
 synchronizer) completes with ``apb_slverr`` and has no effect. An access whose
 setup phase falls at one of the first five rising ``apb_clk`` edges after
